@@ -1,0 +1,325 @@
+Seam cutter plan
+================
+
+The seam cutter (SCU) picks, for every row of the four overlap bands of the
+panorama camera, the column at which the blender switches from one sensor view
+to the other. A band is 1,536 columns wide and up to 4,320 rows tall. The
+warper delivers it as co-sited pixel pairs, one from each view, and the SCU
+returns one seam label per row. The block is implemented flat in ASAP7 as one
+level named ``scu``. Its ports and registers are given in the interface
+document; this document gives the algorithm, the structure, the memories and
+the clocking, and derives the main sizes and margins. The floorplan is given in
+the floorplan document.
+
+Throughput
+----------
+
+Each lane takes one pair per core cycle, so the block takes 4 pairs per cycle,
+or 4.25 Gpair/s at 1.0625 GHz. A band at 8K120 needs
+1,536 x 4,320 x 120 = 0.80 Gpair/s, so a lane runs at 75% load in the worst
+video mode and the rest absorbs warper stalls. Throughput does not depend on
+the number of seam positions.
+
+Frame geometry
+--------------
+
+============================  ======================================
+quantity                      value
+============================  ======================================
+columns per row               1,536
+sub-cell                      96 columns x 36 rows
+sub-cells per row             16 (sub-cell column *i* = column / 96)
+frame height                  36 x FRAME_HEIGHT rows, FRAME_HEIGHT 1 to 120
+seam positions *P*            ``SEAM_POSITIONS``: 32, 48 or 64
+bin width *B*                 1,536 / *P* columns (48, 32 or 24)
+============================  ======================================
+
+Row *y* lies in sub-cell row *j* = *y* / 36. Bin *p* covers columns
+*pB* to *pB* + *B* - 1.
+
+Previous frame
+--------------
+
+Each lane keeps a flag that says whether a valid previous frame exists, and
+that frame's height. The flag is set when a frame's last row is taken without
+a framing error. It is cleared by the core reset, by the lane's restart, by a
+framing error, and when a frame starts with another height than the previous
+one. A frame *has a previous frame* when the flag was set at its ``sof``. In a
+frame without one, no sub-cell is moving, spreads are measured against
+references from the frame itself, the temporal term is zero, and every label
+is stored with a hysteresis count of 0.
+
+Background unit
+---------------
+
+The background unit keeps, per sub-cell and view, the mean and the spread of
+luma, and flags moving sub-cells with hysteresis. Let *l* be the luma (bits
+9:0) of a view.
+
+Per row, the unit sums over each 96-column segment (one sub-cell wide) the
+luma *s* of each view and the absolute deviation *d* = sum of \|*l* - *r*\|
+from a reference *r* of that view, which is fixed before the segment's first
+pair:
+
+* with a previous frame, *r* = 4 x *m*, where *m* is the sub-cell's 8-bit
+  mean in the previous frame;
+* without one, in the first row of a sub-cell row, *r* is the luma of the
+  segment's first pair (column 96\ *i*);
+* without one, in any other row, *r* = floor(683 x *s'* / 65,536), where *s'*
+  is the same segment's luma sum in the row above.
+
+The segment sums are added into running sums of the sub-cell (*S* and *D* for
+each view, 22 bits), which restart with the first row of each sub-cell row.
+When a sub-cell closes (the last segment of its last row), it is finalized:
+
+* mean *m* = floor(1,214 x *S* / 2^24), 8 bits;
+* spread *v* = min(63, floor(1,214 x *D* / 2^23)), 6 bits;
+* with a previous frame, the sub-cell is raw-moving when
+  \|*m* - *m*\ :sub:`old`\| > Tm or \|*v* - *v*\ :sub:`old`\| > Ts for
+  either view, where the old values are the previous frame's;
+* hysteresis, with a previous frame: if raw-moving equals the moving flag,
+  the count becomes 0. Otherwise the count is incremented, and when it
+  reaches Hs (flag clear) or Hc (flag set) the flag takes the raw value and
+  the count becomes 0. Without a previous frame, flag and count become 0.
+
+The cost unit uses, for each pair, the moving flag of its sub-cell as it
+stood at the end of the previous frame, and 0 in a frame without a previous
+frame.
+
+Cost unit
+---------
+
+For a pair at column *c* with lumas *Y*\ :sub:`A`, *Y*\ :sub:`B` and chromas
+*C*\ :sub:`A`, *C*\ :sub:`B`:
+
+* difference = \|*Y*\ :sub:`A` - *Y*\ :sub:`B`\| + floor(\|*C*\ :sub:`A` - *C*\ :sub:`B`\| / 2), 11 bits;
+* edge = floor((\|*Y*\ :sub:`A` - *Y*'\ :sub:`A`\| + \|*Y*\ :sub:`B` - *Y*'\ :sub:`B`\|) / 2),
+  where the primed values are those of column *c* - 1 of the same row, and
+  edge = 0 at column 0;
+* base = min(255, floor((Wd x difference + We x edge) / 64));
+* score = base + Wm if the pair's sub-cell is moving, else base (9 bits).
+
+The bin cost *C*\ [*y*][*p*] is the sum of the scores of the *B* pairs of bin
+*p* in row *y* (at most 24,480, 15 bits).
+
+Seam unit
+---------
+
+Position *p* of row *y* gets the path metric
+
+    M[y][p] = min(65535, C[y][p] + T[y][p] + best[y][p])
+
+where T[y][p] = Wt x \|*p* - L[y]\| with L[y] the stored label of row *y*
+from the previous frame (0 without a previous frame), and best[y][p] is the
+smallest of the candidates, in this order of preference on ties:
+
+#. straight: M'[y-1][p];
+#. from the left: M'[y-1][p-1] + Ws, for *p* > 0;
+#. from the right: M'[y-1][p+1] + Ws, for *p* < *P* - 1.
+
+M'[y-1][q] = M[y-1][q] - min over *q* of M[y-1][q], and M'[-1][q] = 0 (row 0
+of a frame). A later candidate replaces an earlier one only when it is
+strictly smaller. The survivor of position *p* is 0 (straight), 1 (from the
+left) or 2 (from the right), and a row's survivor word holds survivor *p* in
+bits 2\ *p* + 1 to 2\ *p*. The best end position of a row is the smallest *p*
+with the row's minimum metric.
+
+Position *p* depends only on the previous row and on its own bin, so one
+add-compare-select element per lane computes position *p* as soon as bin *p*
+closes, once every *B* cycles or more. The previous row's metrics stand in a
+register array of *P* entries that is overwritten in place, with a one-entry
+window that keeps the old value of *p* - 1. The element tracks the row's
+running minimum and its position, so the next row's normalization and the
+best end position are ready a few cycles after the row's last bin. Every stage
+of the element is a register-to-register path of one cycle; there is no
+multicycle path.
+
+The stored label L[y] is read from the label memory at the start of every row.
+
+Traceback unit
+--------------
+
+The traced position of row *r* is found from a later row *e* of the same
+frame: pos(*e*) is the best end position of row *e*, and pos(*q* - 1) is
+pos(*q*) - 1, pos(*q*) + 1 or pos(*q*) for survivor 1, 2 or 0 of position
+pos(*q*) in row *q*. For a frame (or flushed part of a frame) of *n* complete
+rows, the traced seam *t*\ [*r*] of row *r* is pos(*r*) traced from
+*e* = min(*r* + 64, *n* - 1).
+
+So each completed row *e* >= 64 gives the label of row *e* - 64, from 64
+survivor reads, and the frame's end gives the last min(*n*, 64) labels from a
+single trace from row *n* - 1.
+
+Label hysteresis keeps a stored label L and count k per row in the label
+memory. With a previous frame: if *t* = L, the count becomes 0; otherwise the
+count is incremented, and when it reaches Hl the stored label becomes *t* and
+the count 0. Without a previous frame, L = *t* and k = 0. The label sent for
+row *r* is the stored label after this update.
+
+Frames and configuration
+------------------------
+
+A lane copies its frame configuration (FRAME_HEIGHT, weights, thresholds,
+hysteresis counts, the commit sequence number and the previous-frame flag)
+when it takes a ``sof`` pair. Because a ``sof`` pair waits until the previous
+frame has left the input, cost, background and seam units, those units use
+that copy directly. The traceback, which lags by up to about 96 rows, receives
+the label hysteresis count and the previous-frame flag with every row it is
+given. The configuration and the frame boundary therefore travel together
+through the lane.
+
+Flow control and latency
+------------------------
+
+The lane counts rows from their first pair, and holds the first pair of a row
+while the rows taken exceed the labels sent by 96 or more. The survivor
+memory then never holds more than 96 rows in use against its 256, and a label
+leaves at most about 65 row times after its row when the blender keeps up,
+within the required 100.
+
+The lane also holds the first pair of row *y* until the previous frame's label
+word for row *y* has been written, because the seam unit reads that word at
+the start of the row. With frames of one sub-cell row every label comes from
+the end-of-frame trace, so the next frame's rows wait for it (about 100
+cycles).
+
+Framing errors and disables end a frame early. Its complete rows are then
+traced as at a frame end, the last label carries ``eof``, and the broken row
+leaves the row count.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``scu_sram_256x128``, ``scu_sram_2048x39``)
+that registers address, write enable, write data and chip enable at the
+macro's pins and forces chip enable low while ``scan_en`` is high. The macros
+are single-ported with no write mask, so every partial update is a
+read-modify-write. A read returns data three cycles after the request: one
+cycle in the wrapper's registers, one in the macro, and the consumer's own
+register.
+
+=================================  ===================  ===========================================================
+instance in each lane              macro                contents
+=================================  ===================  ===========================================================
+``u_stats0``, ``u_stats1``         fakeram_256x128      sub-cell statistics and running sums
+``u_survivor``                     fakeram_256x128      survivor words, one row per word, 256 rows circular
+``u_labels``                       fakeram7_2048x39     stored label and count, four rows per word
+=================================  ===================  ===========================================================
+
+Statistics words 0 to 239 hold the previous-frame statistics of four
+sub-cells each: sub-cell (*i*, *j*) is in bank *j* mod 2 (``u_stats0`` for
+even *j*), word 4 x floor(*j* / 2) + floor(*i* / 4), slot *i* mod 4 at bits
+32 x slot + 31 to 32 x slot.
+
+======  ============================
+bits    slot field
+======  ============================
+7:0     mean of view A
+15:8    mean of view B
+21:16   spread of view A
+27:22   spread of view B
+28      moving flag
+31:29   hysteresis count
+======  ============================
+
+Words 240 to 255 of the bank other than *j* mod 2 hold the running sums of
+sub-cell row *j*, word 240 + *i*: bits 21:0 *S*\ :sub:`A`, 43:22
+*S*\ :sub:`B`, 65:44 *D*\ :sub:`A`, 87:66 *D*\ :sub:`B`, 97:88 the view A
+reference for the next row and 107:98 the view B reference (the no-previous-
+frame rule above); bits 127:108 are zero.
+
+A survivor word holds 2 *P* survivor bits; the bits above are zero. The
+survivor memory is written at consecutive addresses, one per complete row,
+across frames.
+
+A label word at address floor(*y* / 4) holds rows 4 floor(*y* / 4) to
+4 floor(*y* / 4) + 3, row *y* at bits 9 x (*y* mod 4) + 8 to
+9 x (*y* mod 4): bits 5:0 the stored label and bits 8:6 the count. Bits 38:36
+are written as zero.
+
+Access rates per lane: the statistics banks see at most six accesses per
+96-pair segment, the survivor memory one write and 64 reads per row, and the
+label memory one read per row from the seam unit and one read and one write
+per four rows from the traceback unit.
+
+Lane structure
+--------------
+
+===================  ==================================================================================
+module               function
+===================  ==================================================================================
+``scu_lane``         one lane: units, SRAM wrappers, clock gate, enable and restart control, status
+``scu_lane_input``   two-entry buffer with registered ready, column, row and frame counters, framing checks, flow control, frame configuration copy
+``scu_background``   segment sums, running sums, finalization, moving flags and references for the next segment
+``scu_cost``         per-pair score and bin sums
+``scu_seam``         add-compare-select element, metric array, survivor word, label word read
+``scu_traceback``    row queue, survivor memory, traceback, end-of-frame buffer, label hysteresis and memory, label FIFO and output
+===================  ==================================================================================
+
+The lane's control, counters' pulses and restart run on the ungated ``clk``;
+the units run on the lane's gated clock, whose gate is open while the core
+reset is asserted, so the gated flip-flops are reset too.
+
+Clocks, resets and crossings
+----------------------------
+
+=========  ==========================  ===========================================
+clock      period                      domain
+=========  ==========================  ===========================================
+``clk``    941 ps (1.0625 GHz)         lanes, core side of both crossings
+``hclk``   1,876 ps (533 MHz)          register file, fabric side of both crossings
+shift      10 ns (100 MHz) on both     every scan chain, in scan shift mode
+=========  ==========================  ===========================================
+
+``clk`` and ``hclk`` are asynchronous. Each reset is synchronized by two plain
+flip-flops (``scu_reset_sync``) and then used as a synchronous reset, so every
+flip-flop can become a scan flip-flop (ASAP7 has no scan flip-flop with an
+asynchronous reset). Two crossings join the domains, both four-phase request
+and acknowledge handshakes over two-flip-flop synchronizers (``scu_sync``)
+with qualified data:
+
+* configuration, fabric to core: the send copy is held from request to
+  acknowledge and loaded into the core's applied configuration;
+* counters, core to fabric: the core copies all counters and lane status into
+  a held copy on the request, and the fabric loads its snapshot on the
+  acknowledge.
+
+The send copy, the core's held copy and the snapshot have no reset; only the
+request, acknowledge and state flip-flops do. A requester leaving reset waits
+until the acknowledge it sees is low before it raises a new request.
+``rst_n`` is also synchronized into ``hclk`` for STATUS.CORE_RESET and for the
+resend after a core reset.
+
+Each lane has one clock gate (``ICGx1_ASAP7_75t_R`` in ``scu_clock_gate``)
+with ``scan_en`` as its test enable. There are two modes. In ``func`` the SDC
+holds ``scan_en`` at 0 by case analysis. In ``shift`` both clock ports carry
+the 100 MHz shift clock and ``scan_en`` is left free, so shift and capture
+paths and the scan enable tree are all timed. Full scan uses 16 chains, none
+mixing ``clk`` and ``hclk`` (so no lockup latches are needed) and none ending
+on a synchronizer's first stage. The scan ports stand in the RTL with
+``scan_out`` tied low and are listed as inserted.
+
+Budgets
+-------
+
+=====================================  ==================================================================
+item                                   budget
+=====================================  ==================================================================
+setup at SS, 0.63 V, 100 C             941 ps less 28 ps uncertainty; 5% derate on cells and nets, 10% on the SRAMs
+hold at SS and FF                      8 ps uncertainty, same derates
+SRAM timing                            typical view only: 218 ps clock to output, 50 ps setup and hold (estimates)
+pixel ports                            380 ps outside the block, both directions
+label ports                            420 ps outside the block, both directions
+AHB-Lite ports                         1,000 ps outside the block on ``hclk``, both directions
+crossings                              at most one ``clk`` period (941 ps) from launch to capture, no hold check
+SLVT                                   at most 35% of cells
+hold buffers                           under 10% of cell area
+IR drop                                2% of supply per rail
+clock tree                             80 ps skew over flip-flops and SRAM clock pins, at most 350 ps insertion delay
+placed timing before routing           worst setup slack no worse than -47 ps at SS with scan, clock gates, derates and uncertainty
+=====================================  ==================================================================
+
+With the SRAMs' derated clock to output of 240 ps, an SRAM read leaves
+941 - 28 - 240 - 47 (flip-flop setup at SS) = about 625 ps for logic after the
+macro, so every SRAM output is registered before it meets wide logic other
+than one selection.
