@@ -260,6 +260,64 @@ The lane's control, counters' pulses and restart run on the ungated ``clk``;
 the units run on the lane's gated clock, whose gate is open while the core
 reset is asserted, so the gated flip-flops are reset too.
 
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The ports between the units of a lane are fixed as follows.
+
+.. code-block:: text
+
+   All units of a lane run on the lane's gated clock `clk` and take `rst`, a synchronous active-high reset (the lane reset: core reset or lane restart). Types come from rtl/scu_pkg.sv (already committed: frame_cfg_t, constants). `POSITIONS` is the module parameter SEAM_POSITIONS (32, 48 or 64; default 48), passed down from the top `scu` through `scu_lane`.
+
+   scu_seam #(parameter int POSITIONS = 48) ports:
+     input  logic clk, rst
+     frame configuration, constant during a frame (the lane's copy taken at sof; a sof waits until `idle` of the seam is high, see below):
+     input  logic [7:0] seam_step            // Ws
+     input  logic [7:0] seam_temporal        // Wt
+     input  logic       frame_has_prev       // the frame has a valid previous frame
+     input  logic [2:0] label_hysteresis     // Hl, passed through to the traceback with each row
+     row start, a one-cycle pulse when the input unit takes the first pair of a row (after its flow-control checks):
+     input  logic        row_start
+     input  logic [11:0] row_start_row       // row number y within the frame
+     bin costs, one pulse per bin, in order p = 0..POSITIONS-1 for every row, at least 24 cycles apart; the first bin of a row comes at least 20 cycles after that row's row_start:
+     input  logic        bin_valid
+     input  logic [14:0] bin_cost            // C[y][p]
+     input  logic [5:0]  bin_position        // p
+     input  logic [11:0] bin_row             // y
+     frame end, a one-cycle pulse after the last bin of the frame's last complete row (normal end, framing error or disable); bins of a broken row may have arrived before it and must be discarded (no row result for them):
+     input  logic        frame_end
+     output logic        idle                // no bin, row result or label read in flight; the input unit waits for it before taking a sof
+     label memory read, served by the traceback (which owns the label memory port), one request per row at row_start:
+     output logic        label_read          // one-cycle request
+     output logic [10:0] label_read_address  // y / 4
+     input  logic        label_read_valid    // one-cycle pulse with the data, at most 12 cycles after the request
+     input  logic [35:0] label_read_data     // bits 35:0 of the label word
+     row results to the traceback, never back-pressured:
+     output logic         row_valid           // one-cycle pulse per complete row, in row order
+     output logic [5:0]   row_best            // best end position of the row
+     output logic [127:0] row_survivors       // survivor word, 2 bits per position, zero above 2*POSITIONS
+     output logic         row_has_prev        // frame_has_prev of the row's frame
+     output logic [2:0]   row_label_hysteresis
+     output logic         end_valid           // one-cycle pulse: the frame has ended; it follows the frame's last row_valid (may be the only pulse of a frame with no complete row)
+
+   scu_traceback #(parameter int POSITIONS = 48) ports:
+     input  logic clk, rst
+     the seam's row results and label read port, as above (inputs here, except label_read_valid and label_read_data which it drives)
+     label output port (lane's port, registered outputs):
+     output logic       label_valid, label_sof, label_eof
+     output logic [5:0] label_seam
+     input  logic       label_ready
+     status to the lane:
+     output logic        label_sent          // one-cycle pulse per label handshake
+     output logic [2:0]  frames_done         // wrapping count of frames whose end marker has been processed and whose label words are all written
+     output logic [11:0] rows_written        // leading rows of the oldest unfinished frame whose label words are written (a multiple of 4 while the frame runs; 0 when the traceback starts a new frame)
+     output logic        busy                // anything queued, being traced, being written, or in the label FIFO
+     survivor SRAM wrapper (scu_sram_256x128, instance u_survivor in the lane): output surv_ce, surv_we, [7:0] surv_addr, [127:0] surv_wdata; input [127:0] surv_rdata
+     label SRAM wrapper (scu_sram_2048x39, instance u_labels in the lane): output label_ce, label_we, [10:0] label_addr, [38:0] label_wdata; input [38:0] label_rdata
+     (wrapper read latency: request in cycle t, rdata valid during cycle t+2, to be registered at the end of t+2)
+
+   The lane (scu_lane) connects row_start/bin/frame_end from scu_cost and scu_lane_input to scu_seam, and frames_done, rows_written and label_sent from scu_traceback to scu_lane_input. The input unit's R6 rule: the first pair of row y of frame f is taken only if every earlier frame is done, or only frame f-1 is unfinished and rows_written > y. The input unit counts frames started; frames_done counts frames finished (each started frame ends with exactly one end marker, including abandoned frames and frames with no complete row).
+
 Clocks, resets and crossings
 ----------------------------
 
