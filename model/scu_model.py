@@ -100,12 +100,18 @@ def scene(seed, lane, frame, row, col):
 
 
 def scene_frame(seed, lane, frame, rows):
-    row = np.arange(rows, dtype=np.uint64)[:, None]
-    col = np.arange(COLUMNS, dtype=np.uint64)[None, :]
-    key = _hash32((np.uint64(seed) << np.uint64(24)) ^ (np.uint64(lane) << np.uint64(22))
-                  ^ (row << np.uint64(11)) ^ col).astype(np.int64)
-    row = row.astype(np.int64)
-    col = col.astype(np.int64)
+    # uint32 products wrap modulo 2^32, as the hash needs
+    row = np.arange(rows, dtype=np.uint32)[:, None]
+    col = np.arange(COLUMNS, dtype=np.uint32)[None, :]
+    key = np.uint32((seed << 24) ^ (lane << 22)) ^ (row << np.uint32(11)) ^ col
+    key ^= key >> np.uint32(16)
+    key *= np.uint32(0x7FEB352D)
+    key ^= key >> np.uint32(15)
+    key *= np.uint32(0x846CA68B)
+    key ^= key >> np.uint32(16)
+    key = key.astype(np.int32)
+    row = row.astype(np.int32)
+    col = col.astype(np.int32)
 
     ya = ((col >> 2) + (row >> 1) + (key & 63)) & 1023
     ca = np.broadcast_to((512 + ((col ^ row) & 127)) & 1023, ya.shape)
@@ -117,12 +123,13 @@ def scene_frame(seed, lane, frame, rows):
 
     r0 = (29 * frame + 7 * lane) % 64
     c0 = (150 * frame + 300 * lane) % 1300
-    box = (row >= r0) & (row < r0 + 40) & (col >= c0) & (col < c0 + 200)
-    ya = np.where(box, 1000 - (key & 31), ya)
-    yb = np.where(box, ya, yb)
-    ca = np.where(box, 512, ca)
-    cb = np.where(box, 512, cb)
-    return np.stack([ya, ca, yb, cb], axis=-1).astype(np.int32)
+    pixels = np.stack([ya, ca, yb, cb], axis=-1)
+    box = pixels[r0:r0 + 40, c0:c0 + 200]
+    box[:, :, 0] = 1000 - (key[r0:r0 + 40, c0:c0 + 200] & 31)
+    box[:, :, 1] = 512
+    box[:, :, 2] = box[:, :, 0]
+    box[:, :, 3] = 512
+    return pixels
 
 
 def pair_words(ya, ca, yb, cb):
@@ -355,6 +362,8 @@ class LaneModel:
         if pixels.ndim != 3 or pixels.shape[0] < rows or pixels.shape[1:] != (COLUMNS, 4):
             raise ValueError(f"pixels must be [rows >= {rows}, {COLUMNS}, 4], not {list(pixels.shape)}")
         pixels = pixels[:rows].astype(np.int64)
+        if rows and (pixels.min() < 0 or pixels.max() > 1023):
+            raise ValueError("pixel values must be 10-bit")
         has_prev = self.has_previous(cfg)
 
         # background
