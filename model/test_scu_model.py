@@ -322,5 +322,176 @@ class SceneSeamTest(unittest.TestCase):
                         self.assertGreater(lane.moving_flags().sum(), 0)
 
 
+class LiteralLane:
+    # Pair by pair and row by row, as the plan states the algorithm, to hold
+    # the array version of the model to it.
+    def __init__(self, positions):
+        self.positions = positions
+        self.valid = False
+        self.height = 0
+        self.stats = {(j, i): {"mean": [0, 0], "spread": [0, 0], "flag": 0, "count": 0}
+                      for j in range(model.MAX_CELL_ROWS) for i in range(16)}
+        self.stored = [0] * model.MAX_ROWS
+        self.counts = [0] * model.MAX_ROWS
+
+    def frame(self, cfg, pixels, rows):
+        has_prev = self.valid and self.height == cfg["cell_rows"]
+        positions = self.positions
+        width = model.COLUMNS // positions
+        flags = {key: value["flag"] for key, value in self.stats.items()}
+        pixels = pixels.tolist()
+
+        # background
+        running = {}
+        above = {}
+        for y in range(rows):
+            j = y // 36
+            for i in range(16):
+                for view, index in ((0, 0), (1, 2)):
+                    if has_prev:
+                        reference = 4 * self.stats[(j, i)]["mean"][view]
+                    elif y % 36 == 0:
+                        reference = pixels[y][96 * i][index]
+                    else:
+                        reference = 683 * above[(i, view)] // 65536
+                    total = 0
+                    deviation = 0
+                    for c in range(96 * i, 96 * i + 96):
+                        total += pixels[y][c][index]
+                        deviation += abs(pixels[y][c][index] - reference)
+                    above[(i, view)] = total
+                    if y % 36 == 0:
+                        running[(i, view)] = [0, 0]
+                    running[(i, view)][0] += total
+                    running[(i, view)][1] += deviation
+                if y % 36 == 35:
+                    self.close(j, i, running, has_prev, cfg)
+
+        # cost
+        costs = []
+        for y in range(rows):
+            row_costs = [0] * positions
+            moving = 0
+            for c in range(model.COLUMNS):
+                ya, ca, yb, cb = pixels[y][c]
+                difference = abs(ya - yb) + abs(ca - cb) // 2
+                if c == 0:
+                    edge = 0
+                else:
+                    edge = (abs(ya - pixels[y][c - 1][0]) + abs(yb - pixels[y][c - 1][2])) // 2
+                base = min(255, (cfg["weight_difference"] * difference + cfg["weight_edge"] * edge) // 64)
+                if has_prev:
+                    moving = flags[(y // 36, c // 96)]
+                row_costs[c // width] += base + (cfg["weight_motion"] if moving else 0)
+            costs.append(row_costs)
+
+        # seam
+        previous = [0] * positions
+        survivors = []
+        best_ends = []
+        metrics = []
+        for y in range(rows):
+            row_metrics = []
+            row_survivors = []
+            for p in range(positions):
+                best, survivor = previous[p], 0
+                if p > 0 and previous[p - 1] + cfg["seam_step"] < best:
+                    best, survivor = previous[p - 1] + cfg["seam_step"], 1
+                if p < positions - 1 and previous[p + 1] + cfg["seam_step"] < best:
+                    best, survivor = previous[p + 1] + cfg["seam_step"], 2
+                temporal = cfg["seam_temporal"] * abs(p - self.stored[y]) if has_prev else 0
+                row_metrics.append(min(65535, costs[y][p] + temporal + best))
+                row_survivors.append(survivor)
+            low = min(row_metrics)
+            best_ends.append(row_metrics.index(low))
+            previous = [metric - low for metric in row_metrics]
+            metrics.append(row_metrics)
+            survivors.append(row_survivors)
+
+        # traceback and label hysteresis
+        sent = []
+        limit = max(1, cfg["label_hysteresis"])
+        for r in range(rows):
+            end = min(r + 64, rows - 1)
+            position = best_ends[end]
+            for q in range(end, r, -1):
+                position += {0: 0, 1: -1, 2: 1}[survivors[q][position]]
+            if not has_prev:
+                self.stored[r], self.counts[r] = position, 0
+            elif position == self.stored[r]:
+                self.counts[r] = 0
+            else:
+                self.counts[r] += 1
+                if self.counts[r] >= limit:
+                    self.stored[r], self.counts[r] = position, 0
+            sent.append((self.stored[r], r == 0, r == rows - 1))
+
+        self.valid = rows == 36 * cfg["cell_rows"]
+        self.height = cfg["cell_rows"]
+        return sent, costs, metrics, survivors, best_ends
+
+    def close(self, j, i, running, has_prev, cfg):
+        entry = self.stats[(j, i)]
+        mean = [1214 * running[(i, view)][0] // 2 ** 24 for view in (0, 1)]
+        spread = [min(63, 1214 * running[(i, view)][1] // 2 ** 23) for view in (0, 1)]
+        if has_prev:
+            raw = any(abs(mean[view] - entry["mean"][view]) > cfg["mean_threshold"]
+                      or abs(spread[view] - entry["spread"][view]) > cfg["spread_threshold"]
+                      for view in (0, 1))
+            if raw == entry["flag"]:
+                entry["count"] = 0
+            else:
+                entry["count"] += 1
+                limit = cfg["motion_clear"] if entry["flag"] else cfg["motion_set"]
+                if entry["count"] >= max(1, limit):
+                    entry["flag"] = int(raw)
+                    entry["count"] = 0
+        else:
+            entry["flag"] = 0
+            entry["count"] = 0
+        entry["mean"] = mean
+        entry["spread"] = spread
+
+
+class LiteralModelTest(unittest.TestCase):
+    def test_against_literal(self):
+        generator = np.random.default_rng(5)
+        coverage = []
+        for positions in (32, 48, 64):
+            lane = model.LaneModel(positions)
+            literal = LiteralLane(positions)
+            heights = [2, 2, 2, 2, 2, 2, 1, 1, 2, 2]
+            for frame, cell_rows in enumerate(heights):
+                cfg = {name: int(generator.integers(low, high + 1))
+                       for name, (low, high) in model.CONFIG_RANGES.items()}
+                cfg.update(cell_rows=cell_rows, mean_threshold=int(generator.integers(0, 6)),
+                           spread_threshold=int(generator.integers(0, 4)), motion_set=int(generator.integers(0, 3)),
+                           motion_clear=int(generator.integers(0, 3)), label_hysteresis=int(generator.integers(0, 4)))
+                rows = 36 * cell_rows
+                pixels = model.scene_frame(positions, frame % 4, frame, rows)
+                if frame == 2:
+                    pixels[:, 700:900] = generator.integers(0, 1024, (rows, 200, 4))
+                complete = 41 if frame == 5 else None
+                with self.subTest(positions=positions, frame=frame):
+                    result = lane.evaluate(cfg, pixels, complete)
+                    lane.commit(cfg, result)
+                    sent, costs, metrics, survivors, best = literal.frame(
+                        cfg, pixels, rows if complete is None else complete)
+                    self.assertEqual(result.bin_costs.tolist(), costs)
+                    self.assertEqual(result.metrics.tolist(), metrics)
+                    self.assertEqual(result.survivors.tolist(), survivors)
+                    self.assertEqual(result.best.tolist(), best)
+                    self.assertEqual(result.sent, sent)
+                    coverage.append((result.has_prev, result.moving.any(), result.label_counts.any()))
+                    statistics = lane.statistics(model.MAX_CELL_ROWS)
+                    for (j, i), entry in literal.stats.items():
+                        self.assertEqual(statistics.mean[j, i].tolist(), entry["mean"])
+                        self.assertEqual(statistics.spread[j, i].tolist(), entry["spread"])
+                        self.assertEqual((int(statistics.flag[j, i]), int(statistics.count[j, i])),
+                                         (entry["flag"], entry["count"]))
+
+        self.assertTrue(all(map(any, zip(*coverage))))
+
+
 if __name__ == "__main__":
     unittest.main()
