@@ -99,8 +99,8 @@ class SeamRecursionTest(unittest.TestCase):
 
 
 class TracebackTest(unittest.TestCase):
-    # Ends are 1 + 5e mod 6. Row 10 steps left and row 66 steps right on every
-    # position, every other row goes straight.
+    # ends are 1 + 5e mod 6, row 10 steps left and row 66 steps right on every
+    # position, and every other row goes straight
     def traced(self, rows):
         positions = 8
         survivors = np.zeros((rows, positions), dtype=np.int64)
@@ -209,8 +209,8 @@ class BackgroundTest(unittest.TestCase):
 
 
 class MovingFlagTest(unittest.TestCase):
-    # The box covers sub-cell row 1, column 2 in frame 1 only. The spread is
-    # taken against the previous frame's mean, so it stays raw-moving in frame 3.
+    # the box covers sub-cell row 1, column 2 in frame 1 only, and the spread
+    # is taken against the previous mean, so it stays raw-moving in frame 3
     def flag_history(self, motion_set, frames):
         lane = model.LaneModel()
         cfg = dict(model.DEFAULT_CONFIG, cell_rows=2, motion_set=motion_set)
@@ -287,7 +287,7 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(lane.run_frame(self.cfg, self.pixels[1]), peeked)
 
     def test_without_previous_frame(self):
-        # equal weights everywhere so only the temporal term could pick a side
+        # equal costs everywhere, so only a temporal term could move the seam
         lane = model.LaneModel()
         cfg = dict(self.cfg, seam_temporal=255)
         result = lane.evaluate(cfg, flat_frame(72, 300, 300))
@@ -296,8 +296,8 @@ class FrameTest(unittest.TestCase):
 
 
 class SceneSeamTest(unittest.TestCase):
-    # The corridor is where both views agree, so the seam follows it until
-    # its own sub-cells are flagged as moving (frame 3 on with the defaults).
+    # the views agree in the corridor, so the seam follows it until its own
+    # sub-cells are flagged as moving (frame 3 on with the defaults)
     def test_labels_follow_corridor(self):
         rows = 144
         for seed, lane_number in [(3, 1), (200, 2)]:
@@ -323,8 +323,8 @@ class SceneSeamTest(unittest.TestCase):
 
 
 class LiteralLane:
-    # Pair by pair and row by row, as the plan states the algorithm, to hold
-    # the array version of the model to it.
+    # pair by pair and row by row with plain loops, to hold the array version
+    # of the model to it
     def __init__(self, positions):
         self.positions = positions
         self.valid = False
