@@ -78,9 +78,9 @@ When a sub-cell closes (the last segment of its last row), it is finalized:
   \|*m* - *m*\ :sub:`old`\| > Tm or \|*v* - *v*\ :sub:`old`\| > Ts for
   either view, where the old values are the previous frame's;
 * hysteresis, with a previous frame: if raw-moving equals the moving flag,
-  the count becomes 0. Otherwise the count is incremented, and when it
-  reaches Hs (flag clear) or Hc (flag set) the flag takes the raw value and
-  the count becomes 0. Without a previous frame, flag and count become 0.
+  the count becomes 0. Otherwise the count is incremented, and when it is
+  equal to or greater than Hs (flag clear) or Hc (flag set) the flag takes the
+  raw value and the count becomes 0. A limit of 0 acts as 1. Without a previous frame, flag and count become 0.
 
 The cost unit uses, for each pair, the moving flag of its sub-cell as it
 stood at the end of the previous frame, and 0 in a frame without a previous
@@ -110,7 +110,8 @@ Position *p* of row *y* gets the path metric
     M[y][p] = min(65535, C[y][p] + T[y][p] + best[y][p])
 
 where T[y][p] = Wt x \|*p* - L[y]\| with L[y] the stored label of row *y*
-from the previous frame (0 without a previous frame), and best[y][p] is the
+from the previous frame, T[y][p] = 0 in a frame without a previous frame,
+and best[y][p] is the
 smallest of the candidates, in this order of preference on ties:
 
 #. straight: M'[y-1][p];
@@ -152,8 +153,8 @@ single trace from row *n* - 1.
 
 Label hysteresis keeps a stored label L and count k per row in the label
 memory. With a previous frame: if *t* = L, the count becomes 0; otherwise the
-count is incremented, and when it reaches Hl the stored label becomes *t* and
-the count 0. Without a previous frame, L = *t* and k = 0. The label sent for
+count is incremented, and when it is equal to or greater than Hl (0 acts as
+1) the stored label becomes *t* and the count 0. Without a previous frame, L = *t* and k = 0. The label sent for
 row *r* is the stored label after this update.
 
 Frames and configuration
