@@ -1,0 +1,155 @@
+Floorplan
+=========
+
+The seam cutter is laid out flat, as one level ``scu``, in ASAP7. The
+floorplan follows the data: the pixel-rate logic of all four lanes stands in
+a column along the west edge next to the pixel pins, every SRAM has its access
+logic at its pins, and only narrow, low-rate streams cross the die from the
+pixel column to the seam units, the traceback units and the label pins on the
+east edge. The outline, the keep-out, the macros, the pins, the taps and the
+power grid are placed by ``flow/floorplan.tcl`` with the values in
+``flow/settings/floorplan.tcl``. Every object is found by its master and
+instance name.
+
+Outline
+-------
+
+The die is sized for 53% utilization of the core, counting the standard
+cells after scan insertion, the taps and the macros, with an aspect ratio of
+about 1.3. The figures come from the first synthesis at ``SEAM_POSITIONS`` =
+48.
+
+======================================  ============
+item                                    area (um2)
+======================================  ============
+standard cells from synthesis           10,773
+growth from scan (19,004 flip-flops)    1,385
+taps and end caps                       375
+macros, 12 x 16.72 x 84 um              16,854
+macros, 4 x 20.33 x 166.6 um            13,548
+total                                   42,935
+core at 53%                             81,010
+======================================  ============
+
+Each flip-flop grows by 0.0729 um2 when it becomes its scan twin (SDFHx1 for
+DFFHQNx1). A core of 81,010 um2 at 1.3:1 is 324.5 x 249.6 um. The core is
+rounded to whole sites (0.054 um) and rows (0.27 um), and the number of rows is
+made 4 more than a multiple of 8. That puts the top edge of the core 0.024 um
+above a multiple of the M4 track pitch (0.048 um), so that a macro mirrored
+about x and flush with the north edge has its pins on M4 tracks, as one flush
+with the south edge has unmirrored. The core is 6,008 sites by 924 rows,
+324.432 x 249.48 um, and the die adds 2.16 um on each side for the pins and
+the end caps.
+
+=====================  ==========================
+die                    328.752 x 253.8 um
+core                   324.432 x 249.48 um
+aspect ratio (die)     1.295
+utilization            53.0% after scan
+=====================  ==========================
+
+TSV keep-out
+------------
+
+The TSV field of the stacked frame-memory die needs a 36 x 36 um box centred
+one third of the die width from the west edge and at mid-height, at (109.584,
+126.9) um. It is blocked for routing on M1 to M9. The placement blockage is
+4 um wider on every side (44 x 44 um), because the copper of the vias expands
+more than the silicon around it and stresses the devices next to it ("3D
+Integration Technology", Xie and Zou, section 2.4.1). The rows are cut around
+the placement blockage before the taps go in, so no tap or end cap lies inside
+it. The power straps stop at the keep-out and are joined around it by the rest
+of the mesh.
+
+Macros
+------
+
+All 16 macros stand upright (orientations R0, MY, MX and R180 only), so their
+pins stay on a vertical edge and are reached along M4, its preferred
+direction. The fakeram pins lie on the west edge of the unturned macro, with
+the clock, chip enable, write enable and address at its north end. Each macro
+has a 2 um halo, its x origin on the site grid, and its y origin on the
+manufacturing grid such that its pins lie on M4 tracks. Each macro is flush
+with the north or south edge of the core, and at least 14 um from the west and
+east edges, so that no short row without taps is left beside it.
+
+From west to east:
+
+==========================  ============================================================
+group                       arrangement
+==========================  ============================================================
+pixel column                28.8 um of rows along the west edge, four lanes from north
+                            to south at the height of their pins
+statistics                  lanes 0 and 1 against the north edge, lanes 2 and 3 against
+                            the south edge. Bank 0 of a lane faces east and bank 1 west,
+                            across a 16 um channel that holds their read-modify-write
+                            logic. The north banks are mirrored so that their clock and
+                            address ends face the keep-out band. The group spans x =
+                            28.8 to 137.9 um and covers the keep-out's x range, so that
+                            its obstruction and theirs coincide.
+labels                      lanes 0 to 3 hanging from the north edge in two face-to-face
+                            pairs (12 um channels), mirrored so that their clock and
+                            address ends are at the south. The seam units and the
+                            register file sit in the band under them, 113 x 80 um.
+survivors                   lanes 0 and 1 against the north edge, lanes 2 and 3 against
+                            the south edge, each pair facing a 24 um channel that holds
+                            its traceback units. The band between the pairs takes the
+                            rest of the traceback logic.
+label column                18 um of rows along the east edge for the label outputs
+==========================  ============================================================
+
+Macros that stand back to back are 4 um apart, halo against halo.
+
+Pins
+----
+
+Pins are placed by script on tracks, spread evenly over their stretch of edge,
+on M4 on the west and east edges and on M5 on the south edge. Nothing is placed
+on the north edge.
+
+============  ===============================================================
+edge          order
+============  ===============================================================
+west          lane 0 in the northmost quarter down to lane 3, each lane from
+              north to south: ``pix<k>_valid``, ``pix<k>_sof``,
+              ``pix<k>_eol``, ``pix<k>_a[0]`` to ``[19]``, ``pix<k>_b[0]``
+              to ``[19]``, ``pix<k>_ready``
+east          lane 0 in the northmost quarter down to lane 3, each lane from
+              north to south: ``label<k>_valid``, ``label<k>_sof``,
+              ``label<k>_eof``, ``label<k>_seam[0]`` to ``[5]``,
+              ``label<k>_ready``
+south         from west to east: ``scan_in`` and ``scan_out`` of chains 0 to
+              6 in pairs, ``scan_in[15]`` and ``scan_out[15]`` (the ``hclk``
+              chain), ``scan_en``, ``rst_n``, ``clk`` at the middle of the
+              edge, ``hclk``, ``hrst_n``, the AHB-Lite port under the register
+              file (``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
+              ``ahb_hsize``, ``ahb_haddr``, ``ahb_hready``,
+              ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hwdata``,
+              ``ahb_hrdata``, buses from bit 0), then the pairs of chains 7 to
+              14
+============  ===============================================================
+
+Taps and power grid
+-------------------
+
+Taps (TAPCELL_ASAP7_75t_R) are placed every 25 um in alternate rows, and as
+end caps at both ends of every row piece.
+
+==========  =============  ============  ==================================
+layer       direction      width (um)    pitch (um)
+==========  =============  ============  ==================================
+M1, M2      rails          0.018         every row
+M5          vertical       0.12          5.4, also over the macros, joined
+                                         to their M4 supply pins
+M6          horizontal     0.288         5.4
+M7          vertical       0.544         25.6 (about 5% of the M7 tracks)
+M8          horizontal     1.6           21.6
+M9          vertical       1.6           21.6, the block's supply pins
+==========  =============  ============  ==================================
+
+M6 and M8 both run horizontally, so the sparse M7 straps are the only link
+between the lower and the upper grid. The via arrays from M6 to M7 and from M8
+to M9 use cut pitches of 0.078 and 0.114 um, because the default ones break the
+via spacing rules of the kit's deck. The platform gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 per um from the extraction
+rules for the grid analysis. Signals are routed on M2 to M7 only.

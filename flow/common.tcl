@@ -1,0 +1,138 @@
+set flow_root [file dirname [file normalize [info script]]]
+source $flow_root/settings/platform.tcl
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "build/synth/scu.sdc"}]
+file mkdir $flow_dir/reports
+
+proc load_libraries {corner_list} {
+  global tech_lef cell_lefs lef_dir macro_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  if {[llength $corner_list] > 1} {
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+      foreach lib [corner_libraries $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libraries [lindex $corner_list 0]] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc set_layout_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # the platform gives M8 and M9 no resistance, which the grid analysis needs
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_flow_sdc {{sdc ""}} {
+  global flow_sdc dont_use_cells
+  read_sdc [expr {$sdc eq "" ? $flow_sdc : $sdc}]
+  set_dont_use $dont_use_cells
+  set_layout_rc
+}
+
+proc read_stage {stage corner_list {sdc ""}} {
+  global flow_dir
+  load_libraries $corner_list
+  read_db $flow_dir/$stage.odb
+  read_flow_sdc $sdc
+}
+
+proc write_stage {stage} {
+  global flow_dir
+  write_db $flow_dir/$stage.odb
+  write_def $flow_dir/$stage.def
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# clock port of a clock pin, traced back through buffers and gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# flops by clock port
+proc flop_domains {} {
+  set domains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq ""} {
+      error "no clock port found for [$inst getName]"
+    }
+    dict lappend domains $port $inst
+  }
+  return $domains
+}
+
+# Shares the scan chains between the clock domains in proportion to their
+# flops, at least one each; the largest domain takes the lowest chain numbers.
+proc chain_ranges {domains} {
+  global scan_chains
+  set total 0
+  set sizes {}
+  dict for {port flops} $domains {
+    lappend sizes [list $port [llength $flops]]
+    incr total [llength $flops]
+  }
+  set sizes [lsort -integer -decreasing -index 1 $sizes]
+  set shares {}
+  set others 0
+  foreach entry [lrange $sizes 1 end] {
+    lassign $entry port count
+    set share [expr {max(1, round(double($scan_chains) * $count / $total))}]
+    dict set shares $port $share
+    incr others $share
+  }
+  set ranges {}
+  set next 0
+  foreach entry $sizes {
+    set port [lindex $entry 0]
+    set share [expr {$next == 0 ? $scan_chains - $others : [dict get $shares $port]}]
+    dict set ranges $port [list $next [expr {$next + $share - 1}]]
+    incr next $share
+  }
+  return $ranges
+}

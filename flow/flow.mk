@@ -1,0 +1,34 @@
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/scu.v
+FLOW_SDC ?= build/synth/scu.sdc
+FLOW_THREADS ?= 8
+FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
+
+include tools/pnr.mk
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+
+.PHONY: floorplan FORCE
+FORCE:
+
+# A stage runs again only when the content of its inputs changes: each
+# stage's sum file is rewritten only when the checksums of its inputs differ.
+# Every stage reads the constraints.
+define flow_stage
+$(FLOW_DIR)/$(1).sum: $(2) flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) /usr/bin/time -f "$(1): %e s, %M kB" -o $(FLOW_DIR)/$(1).time \
+	  $(PNR) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@cat $(FLOW_DIR)/$(1).time
+	@grep -h "^$(1):" $(FLOW_DIR)/$(1).log || true
+endef
+
+$(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl flow/settings/scan.tcl))
+
+floorplan: $(FLOW_DIR)/floorplan.odb
