@@ -60,6 +60,54 @@ proc um {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Splits a list of {x y payload} in halves by location, across the longer
+# side, until no group has more than the limit or spans more than the span
+# in either direction (microns).
+proc split_by_location {items limit {span 1e9}} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && max($width, $height) <= [um $span])} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [split_by_location [lrange $items 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $items $half end] $limit $span]]
+}
+
+# Gives each group of {x y pin} its own buffer at the group's centre and
+# returns the buffers' inputs in the same form.
+proc drive_groups {groups master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
 # clock port of a clock pin, traced back through buffers and gates
 proc clock_port {iterm} {
   set net [$iterm getNet]

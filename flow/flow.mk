@@ -8,7 +8,7 @@ include tools/pnr.mk
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 
-.PHONY: floorplan FORCE
+.PHONY: floorplan scan-chains FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -30,5 +30,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl flow/settings/scan.tcl))
+$(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb flow/settings/scan.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
+scan-chains: $(FLOW_DIR)/scan.odb
