@@ -60,6 +60,27 @@ proc um {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# threshold mix and area of the logic, taps and fill left out
+proc report_cell_mix {stage} {
+  set counts [dict create R 0 L 0 SL 0]
+  set area 0.0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *TAPCELL* [$master getName]] || [string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    incr total
+  }
+  puts [format "%s: %d cells, %.0f um2, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $stage $total $area \
+    [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * [dict get $counts L] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
 # Splits a list of {x y payload} in halves by location, across the longer
 # side, until no group has more than the limit or spans more than the span
 # in either direction (microns).

@@ -1,14 +1,16 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/scu.v
 FLOW_SDC ?= build/synth/scu.sdc
+FLOW_FUNC_SDC ?= constraints/scu_func.sdc
 FLOW_THREADS ?= 8
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
 
 include tools/pnr.mk
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_FUNC_SDC=$(FLOW_FUNC_SDC)
 
-.PHONY: floorplan scan-chains FORCE
+.PHONY: floorplan scan-chains place FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -31,6 +33,19 @@ endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb flow/settings/scan.tcl))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb flow/settings/place.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan-chains: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+# timing of a stage in the functional mode, as sign-off reads it
+$(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_FUNC_SDC)
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) REPORT_STAGE=$* $(PNR) -log $(FLOW_DIR)/reports/$*.log flow/report.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/reports/$*.log; exit 1; }
+	@cat $@
+
+.PRECIOUS: $(FLOW_DIR)/reports/%.summary.rpt
+
+flow-report-%: $(FLOW_DIR)/reports/%.summary.rpt ;

@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_root/settings/place.tcl
+
+read_stage scan slow
+
+global_placement -timing_driven -density $place_density
+unset_dont_touch [get_cells scan_enable_*]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_cell_mix place
+write_stage place

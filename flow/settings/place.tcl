@@ -1,0 +1,2 @@
+# placement
+set place_density 0.60
