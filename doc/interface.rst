@@ -159,13 +159,17 @@ port                 dir  bits  description
 ===================  ===  ====  ==========================================
 
 An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` are high. Reads and writes complete in their first data
-cycle with OKAY (no wait states), except that:
+``ahb_htrans[1]`` are high (``ahb_htrans[0]`` is not used, so SEQ is served
+as NONSEQ). Reads and writes complete in their first data cycle with OKAY
+(no wait states), except that:
 
 * a transfer whose size is not 32 bits, whose address is not word aligned,
   or whose address is not in the register map gets the two-cycle ERROR
   response and changes nothing;
-* a write of FRAME_HEIGHT outside 1 to 120 gets ERROR and changes nothing;
+* a write of FRAME_HEIGHT takes one wait state, because its range check
+  needs ``ahb_hwdata``, which arrives late in the data cycle; a value of bits
+  6:0 outside 1 to 120 then gets ERROR and changes nothing (bits 31:7 are
+  ignored);
 * while the register file is in reset, a pending data phase is held with
   ``ahb_hreadyout`` low and is carried out once the reset ends.
 
@@ -210,7 +214,8 @@ offset     name             type  fields
 =========  ===============  ====  ================================================================
 
 A hysteresis count of 0 acts as 1. Counters are 32 bits, wrap, run on the
-ungated core clock, and clear only on the core reset.
+ungated core clock, and clear only on the core reset. A counter counts its
+event one core cycle after it happens.
 
 =====  ==================  ==========================================================
 bit    name                meaning
@@ -223,7 +228,9 @@ bit    name                meaning
 =====  ==================  ==========================================================
 
 STATUS bits 3:0 and 7:4 come from the counter snapshot, so they follow the
-core by the snapshot's refresh time (about 12 ``hclk`` cycles).
+core by the snapshot's refresh time (about 12 ``hclk`` cycles), and they read
+0 until SNAPSHOT_VALID is set. SENDING is high from a commit until the
+acknowledge of the transfer that carries it has fallen.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
