@@ -1,0 +1,553 @@
+module scu_background (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         frame_has_prev,
+  input  logic [7:0]   mean_threshold,
+  input  logic [5:0]   spread_threshold,
+  input  logic [2:0]   motion_set,
+  input  logic [2:0]   motion_clear,
+
+  input  logic         pair_valid,
+  input  logic [9:0]   pair_luma_a,
+  input  logic [9:0]   pair_luma_b,
+  input  logic [3:0]   pair_segment,
+  input  logic         pair_segment_first,
+  input  logic         pair_segment_last,
+  input  logic [6:0]   pair_cell_row,
+  input  logic         pair_cell_row_first,
+  input  logic         pair_cell_row_last,
+  input  logic         pair_frame_last_row,
+
+  output logic         pair_moving,
+  output logic         idle,
+
+  output logic         stats0_ce,
+  output logic         stats0_we,
+  output logic [7:0]   stats0_addr,
+  output logic [127:0] stats0_wdata,
+  input  logic [127:0] stats0_rdata,
+
+  output logic         stats1_ce,
+  output logic         stats1_we,
+  output logic [7:0]   stats1_addr,
+  output logic [127:0] stats1_wdata,
+  input  logic [127:0] stats1_rdata
+);
+
+  localparam logic [3:0] STEP_READ = 4'd0;
+  localparam logic [3:0] STEP_CAPTURE = 4'd2;
+  localparam logic [3:0] STEP_TOTAL = 4'd3;
+  localparam logic [3:0] STEP_SUMS_WRITE = 4'd5;
+  localparam logic [3:0] STEP_MEAN_A = 4'd7;
+  localparam logic [3:0] STEP_MEAN_B = 4'd8;
+  localparam logic [3:0] STEP_SPREAD_A = 4'd9;
+  localparam logic [3:0] STEP_SPREAD_B = 4'd10;
+  localparam logic [3:0] STEP_DIFFERENCE = 4'd11;
+  localparam logic [3:0] STEP_COMPARE = 4'd12;
+  localparam logic [3:0] STEP_STATS_WRITE = 4'd13;
+
+  // segment reference and flag
+  logic         segment_start;
+  logic [9:0]   reference_a;
+  logic [9:0]   reference_b;
+  logic         segment_moving;
+
+  // prefetched words for the next segment
+  logic [7:0]   next_mean_a;
+  logic [7:0]   next_mean_b;
+  logic         next_flag;
+  logic [9:0]   next_row_reference_a;
+  logic [9:0]   next_row_reference_b;
+
+  logic [3:0]   next_segment;
+  logic [6:0]   next_cell_row;
+  logic         next_cell_row_first;
+  logic         fetch_stats_pending;
+  logic         fetch_sums_pending;
+  logic [1:0]   fetch_stats_flight;
+  logic [1:0]   fetch_sums_flight;
+  logic         fetch_stats_issue;
+  logic         fetch_sums_issue;
+  logic         fetch_busy;
+  logic         fetch_bank;
+  logic [7:0]   fetch_stats_address;
+  logic [3:0]   fetch_sums_word;
+  logic [1:0]   fetch_slot;
+  logic [127:0] fetch_stats_data;
+  // only some fields of these words are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]  fetch_slot_data;
+  logic [127:0] fetch_sums_data;
+  logic [127:0] close_sums_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // pair pipeline
+  logic         valid1;
+  logic         first1;
+  logic         last1;
+  logic [9:0]   luma_a1;
+  logic [9:0]   luma_b1;
+  logic         valid2;
+  logic         first2;
+  logic         last2;
+  logic [9:0]   luma_a2;
+  logic [9:0]   luma_b2;
+  logic [9:0]   deviation_a2;
+  logic [9:0]   deviation_b2;
+
+  logic [16:0]  segment_sum_a;
+  logic [16:0]  segment_sum_b;
+  logic [16:0]  segment_deviation_a;
+  logic [16:0]  segment_deviation_b;
+  logic [16:0]  segment_sum_a_next;
+  logic [16:0]  segment_sum_b_next;
+  logic [16:0]  segment_deviation_a_next;
+  logic [16:0]  segment_deviation_b_next;
+
+  // close job
+  logic         close_start;
+  logic         close_busy;
+  logic [3:0]   close_step;
+  logic [15:0]  step_active;
+  logic [3:0]   close_segment;
+  logic [6:0]   close_cell_row;
+  logic         close_first_row;
+  logic         close_last_row;
+  logic [16:0]  close_sum_a;
+  logic [16:0]  close_sum_b;
+  logic [16:0]  close_deviation_a;
+  logic [16:0]  close_deviation_b;
+
+  logic         sums_bank;
+  logic         stats_bank;
+  logic [7:0]   close_stats_address;
+  logic [7:0]   close_sums_address;
+  logic         close_sums_read;
+  logic         close_stats_read;
+  logic         close_sums_write;
+  logic         close_stats_write;
+  logic         close_sums_access;
+  logic         close_stats_access;
+  logic [1:0]   close_uses;
+
+  logic [127:0] close_stats_data;
+  logic [87:0]  read_sums;
+  logic [127:0] read_stats;
+  logic [21:0]  total_sum_a;
+  logic [21:0]  total_sum_b;
+  logic [21:0]  total_deviation_a;
+  logic [21:0]  total_deviation_b;
+  logic [9:0]   row_reference_a;
+  logic [9:0]   row_reference_b;
+  logic [127:0] sums_write_word;
+
+  // shared constant multiplier
+  logic         multiply_small;
+  logic [21:0]  multiply_operand;
+  logic         stage1_small;
+  logic [14:0]  stage1_low_a;
+  logic [15:0]  stage1_low_b;
+  logic [14:0]  stage1_high_a;
+  logic [15:0]  stage1_high_b;
+  logic         stage2_small;
+  logic [20:11] stage2_low;
+  logic [20:0]  stage2_high;
+  logic [20:4]  product_upper;
+  logic [32:16] product;
+
+  // finalization
+  logic [7:0]   mean_a;
+  logic [7:0]   mean_b;
+  logic [5:0]   spread_a;
+  logic [5:0]   spread_b;
+  logic [5:0]   spread_now;
+  logic [31:0]  old_slot;
+  logic [7:0]   mean_difference_a;
+  logic [7:0]   mean_difference_b;
+  logic [5:0]   spread_difference_a;
+  logic [5:0]   spread_difference_b;
+  logic         old_flag;
+  logic [2:0]   old_count;
+  logic [2:0]   limit;
+  logic [3:0]   count_plus;
+  logic         raw_moving;
+  logic         limit_reached;
+  logic         differs;
+  logic         new_flag;
+  logic [2:0]   new_count;
+  logic [31:0]  new_slot;
+  logic [127:0] stats_write_word;
+
+  function automatic logic [9:0] absolute_difference(input logic [9:0] x, input logic [9:0] y);
+    return x >= y ? x - y : y - x;
+  endfunction
+
+  // reference and moving flag, fixed at the first pair of a segment
+  assign segment_start = pair_valid & pair_segment_first;
+
+  always_ff @(posedge clk) begin
+    if (segment_start) begin
+      if (frame_has_prev) begin
+        reference_a <= {next_mean_a, 2'b00};
+        reference_b <= {next_mean_b, 2'b00};
+      end else if (pair_cell_row_first) begin
+        reference_a <= pair_luma_a;
+        reference_b <= pair_luma_b;
+      end else begin
+        reference_a <= next_row_reference_a;
+        reference_b <= next_row_reference_b;
+      end
+      segment_moving <= frame_has_prev & next_flag;
+    end
+  end
+
+  assign pair_moving = pair_segment_first ? frame_has_prev & next_flag : segment_moving;
+
+  // prefetch for the next segment, which may lie in the next row or the next frame
+  assign next_segment = pair_segment + 4'd1;
+
+  always_comb begin
+    if (pair_segment != 4'd15) begin
+      next_cell_row = pair_cell_row;
+      next_cell_row_first = pair_cell_row_first;
+    end else if (pair_frame_last_row) begin
+      next_cell_row = 7'd0;
+      next_cell_row_first = 1'b1;
+    end else if (pair_cell_row_last) begin
+      next_cell_row = pair_cell_row + 7'd1;
+      next_cell_row_first = 1'b1;
+    end else begin
+      next_cell_row = pair_cell_row;
+      next_cell_row_first = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_start) begin
+      fetch_bank <= next_cell_row[0];
+      fetch_stats_address <= {next_cell_row[6:1], next_segment[3:2]};
+      fetch_sums_word <= next_segment;
+      fetch_slot <= next_segment[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_stats_pending <= 1'b0;
+      fetch_sums_pending <= 1'b0;
+      fetch_stats_flight <= 2'd0;
+      fetch_sums_flight <= 2'd0;
+    end else begin
+      if (segment_start) begin
+        fetch_stats_pending <= 1'b1;
+        fetch_sums_pending <= ~next_cell_row_first & ~frame_has_prev;
+      end else begin
+        if (fetch_stats_issue) begin
+          fetch_stats_pending <= 1'b0;
+        end
+        if (fetch_sums_issue) begin
+          fetch_sums_pending <= 1'b0;
+        end
+      end
+      fetch_stats_flight <= {fetch_stats_flight[0], fetch_stats_issue};
+      fetch_sums_flight <= {fetch_sums_flight[0], fetch_sums_issue};
+    end
+  end
+
+  assign fetch_busy = fetch_stats_pending | fetch_sums_pending | (|fetch_stats_flight) | (|fetch_sums_flight);
+
+  // The statistics and running-sum words of one sub-cell row are in opposite banks.
+  assign fetch_stats_data = fetch_bank ? stats1_rdata : stats0_rdata;
+  assign fetch_sums_data = fetch_bank ? stats0_rdata : stats1_rdata;
+  assign fetch_slot_data = fetch_stats_data[32 * fetch_slot +: 32];
+
+  always_ff @(posedge clk) begin
+    if (fetch_stats_flight[1]) begin
+      next_mean_a <= fetch_slot_data[7:0];
+      next_mean_b <= fetch_slot_data[15:8];
+      next_flag <= fetch_slot_data[28];
+    end
+    if (fetch_sums_flight[1]) begin
+      next_row_reference_a <= fetch_sums_data[97:88];
+      next_row_reference_b <= fetch_sums_data[107:98];
+    end
+  end
+
+  // pair pipeline: deviation, then segment sums
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+    end else begin
+      valid1 <= pair_valid;
+      valid2 <= valid1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first1 <= pair_segment_first;
+    last1 <= pair_segment_last;
+    luma_a1 <= pair_luma_a;
+    luma_b1 <= pair_luma_b;
+    first2 <= first1;
+    last2 <= last1;
+    luma_a2 <= luma_a1;
+    luma_b2 <= luma_b1;
+    deviation_a2 <= absolute_difference(luma_a1, reference_a);
+    deviation_b2 <= absolute_difference(luma_b1, reference_b);
+  end
+
+  assign segment_sum_a_next = (first2 ? 17'd0 : segment_sum_a) + {7'd0, luma_a2};
+  assign segment_sum_b_next = (first2 ? 17'd0 : segment_sum_b) + {7'd0, luma_b2};
+  assign segment_deviation_a_next = (first2 ? 17'd0 : segment_deviation_a) + {7'd0, deviation_a2};
+  assign segment_deviation_b_next = (first2 ? 17'd0 : segment_deviation_b) + {7'd0, deviation_b2};
+  assign close_start = valid2 & last2;
+
+  always_ff @(posedge clk) begin
+    if (valid2) begin
+      segment_sum_a <= segment_sum_a_next;
+      segment_sum_b <= segment_sum_b_next;
+      segment_deviation_a <= segment_deviation_a_next;
+      segment_deviation_b <= segment_deviation_b_next;
+    end
+    if (close_start) begin
+      close_sum_a <= segment_sum_a_next;
+      close_sum_b <= segment_sum_b_next;
+      close_deviation_a <= segment_deviation_a_next;
+      close_deviation_b <= segment_deviation_b_next;
+    end
+  end
+
+  // The segment's place is taken from its last pair on the stream, two cycles before the
+  // close job starts. The previous close job has ended by then.
+  always_ff @(posedge clk) begin
+    if (pair_valid & pair_segment_last) begin
+      close_segment <= pair_segment;
+      close_cell_row <= pair_cell_row;
+      close_first_row <= pair_cell_row_first;
+      close_last_row <= pair_cell_row_last;
+    end
+  end
+
+  // close job sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_busy <= 1'b0;
+      close_step <= 4'd0;
+    end else if (close_start) begin
+      close_busy <= 1'b1;
+      close_step <= 4'd0;
+    end else if (close_busy) begin
+      if (close_step == (close_last_row ? STEP_STATS_WRITE : STEP_SUMS_WRITE)) begin
+        close_busy <= 1'b0;
+      end
+      close_step <= close_step + 4'd1;
+    end
+  end
+
+  assign step_active = close_busy ? 16'd1 << close_step : 16'd0;
+
+  // bank accesses; the close job has fixed steps and the prefetch takes the free cycles
+  assign stats_bank = close_cell_row[0];
+  assign sums_bank = ~close_cell_row[0];
+  assign close_stats_address = {close_cell_row[6:1], close_segment[3:2]};
+  assign close_sums_address = {4'hf, close_segment};
+
+  assign close_sums_read = step_active[STEP_READ] & ~close_first_row;
+  assign close_stats_read = step_active[STEP_READ] & close_last_row;
+  assign close_sums_write = step_active[STEP_SUMS_WRITE] & ~close_last_row;
+  assign close_stats_write = step_active[STEP_STATS_WRITE] & close_last_row;
+  assign close_sums_access = close_sums_read | close_sums_write;
+  assign close_stats_access = close_stats_read | close_stats_write;
+
+  assign close_uses[0] = (close_sums_access & ~sums_bank) | (close_stats_access & ~stats_bank);
+  assign close_uses[1] = (close_sums_access & sums_bank) | (close_stats_access & stats_bank);
+  assign fetch_stats_issue = fetch_stats_pending & ~close_uses[fetch_bank];
+  assign fetch_sums_issue = fetch_sums_pending & ~close_uses[~fetch_bank];
+
+  assign stats0_ce = close_uses[0] | (fetch_stats_issue & ~fetch_bank) | (fetch_sums_issue & fetch_bank);
+  assign stats1_ce = close_uses[1] | (fetch_stats_issue & fetch_bank) | (fetch_sums_issue & ~fetch_bank);
+  assign stats0_we = (close_sums_write & ~sums_bank) | (close_stats_write & ~stats_bank);
+  assign stats1_we = (close_sums_write & sums_bank) | (close_stats_write & stats_bank);
+
+  always_comb begin
+    if (close_stats_access & ~stats_bank) begin
+      stats0_addr = close_stats_address;
+    end else if (close_sums_access & ~sums_bank) begin
+      stats0_addr = close_sums_address;
+    end else if (~fetch_bank) begin
+      stats0_addr = fetch_stats_address;
+    end else begin
+      stats0_addr = {4'hf, fetch_sums_word};
+    end
+  end
+
+  always_comb begin
+    if (close_stats_access & stats_bank) begin
+      stats1_addr = close_stats_address;
+    end else if (close_sums_access & sums_bank) begin
+      stats1_addr = close_sums_address;
+    end else if (fetch_bank) begin
+      stats1_addr = fetch_stats_address;
+    end else begin
+      stats1_addr = {4'hf, fetch_sums_word};
+    end
+  end
+
+  assign stats0_wdata = stats_bank ? sums_write_word : stats_write_word;
+  assign stats1_wdata = stats_bank ? stats_write_word : sums_write_word;
+
+  // read data of the close job
+  assign close_sums_data = sums_bank ? stats1_rdata : stats0_rdata;
+  assign close_stats_data = stats_bank ? stats1_rdata : stats0_rdata;
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_CAPTURE] & ~close_first_row) begin
+      read_sums <= close_sums_data[87:0];
+    end
+    if (step_active[STEP_CAPTURE] & close_last_row) begin
+      read_stats <= close_stats_data;
+    end
+  end
+
+  // running sums; the first row of a sub-cell row starts them afresh
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_TOTAL]) begin
+      total_sum_a <= (close_first_row ? 22'd0 : read_sums[21:0]) + {5'd0, close_sum_a};
+      total_sum_b <= (close_first_row ? 22'd0 : read_sums[43:22]) + {5'd0, close_sum_b};
+      total_deviation_a <= (close_first_row ? 22'd0 : read_sums[65:44]) + {5'd0, close_deviation_a};
+      total_deviation_b <= (close_first_row ? 22'd0 : read_sums[87:66]) + {5'd0, close_deviation_b};
+    end
+  end
+
+  assign sums_write_word = {20'd0, row_reference_b, row_reference_a, total_deviation_b, total_deviation_a,
+                            total_sum_b, total_sum_a};
+
+  // multiplier operands: 683 for the next row's references, 1214 for the finalization
+  always_comb begin
+    multiply_small = 1'b0;
+    case (close_step)
+      4'd0: begin
+        multiply_small = 1'b1;
+        multiply_operand = {5'd0, close_sum_a};
+      end
+      4'd1: begin
+        multiply_small = 1'b1;
+        multiply_operand = {5'd0, close_sum_b};
+      end
+      4'd4: multiply_operand = total_sum_a;
+      4'd5: multiply_operand = total_sum_b;
+      4'd6: multiply_operand = total_deviation_a;
+      default: multiply_operand = total_deviation_b;
+    endcase
+  end
+
+  // Each 11-bit half is multiplied by 683 = 5 x 136 + 3 or by 607 = 9 x 64 + 31, and
+  // 1214 is 607 shifted once, so no stage adds more than 22 bits.
+  always_ff @(posedge clk) begin
+    stage1_small <= multiply_small;
+    if (multiply_small) begin
+      stage1_low_a <= {2'd0, multiply_operand[10:0], 2'd0} + {4'd0, multiply_operand[10:0]};
+      stage1_low_b <= {4'd0, multiply_operand[10:0], 1'b0} + {5'd0, multiply_operand[10:0]};
+      stage1_high_a <= {2'd0, multiply_operand[21:11], 2'd0} + {4'd0, multiply_operand[21:11]};
+      stage1_high_b <= {4'd0, multiply_operand[21:11], 1'b0} + {5'd0, multiply_operand[21:11]};
+    end else begin
+      stage1_low_a <= {1'b0, multiply_operand[10:0], 3'd0} + {4'd0, multiply_operand[10:0]};
+      stage1_low_b <= {multiply_operand[10:0], 5'd0} - {5'd0, multiply_operand[10:0]};
+      stage1_high_a <= {1'b0, multiply_operand[21:11], 3'd0} + {4'd0, multiply_operand[21:11]};
+      stage1_high_b <= {multiply_operand[21:11], 5'd0} - {5'd0, multiply_operand[21:11]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_small <= stage1_small;
+    if (stage1_small) begin
+      stage2_low <= 10'(({stage1_low_a[13:0], 7'd0} + {3'd0, stage1_low_a, 3'd0} + {5'd0, stage1_low_b}) >> 11);
+      stage2_high <= {stage1_high_a[13:0], 7'd0} + {3'd0, stage1_high_a, 3'd0} + {5'd0, stage1_high_b};
+    end else begin
+      stage2_low <= 10'(({stage1_low_a, 6'd0} + {5'd0, stage1_low_b}) >> 11);
+      stage2_high <= {stage1_high_a, 6'd0} + {5'd0, stage1_high_b};
+    end
+  end
+
+  // the low 11 bits of the low half never carry into the bits that are kept
+  assign product_upper = 17'((stage2_high + {11'd0, stage2_low}) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (stage2_small) begin
+      product <= {1'b0, product_upper[20:5]};
+    end else begin
+      product <= product_upper[20:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_TOTAL]) begin
+      row_reference_a <= product[25:16];
+    end
+    if (step_active[STEP_SUMS_WRITE - 4'd1]) begin
+      row_reference_b <= product[25:16];
+    end
+  end
+
+  // finalization of a closed sub-cell
+  assign spread_now = product[32:29] != 4'd0 ? 6'd63 : product[28:23];
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_MEAN_A]) begin
+      mean_a <= product[31:24];
+    end
+    if (step_active[STEP_MEAN_B]) begin
+      mean_b <= product[31:24];
+    end
+    if (step_active[STEP_SPREAD_A]) begin
+      spread_a <= spread_now;
+    end
+    if (step_active[STEP_SPREAD_B]) begin
+      spread_b <= spread_now;
+    end
+  end
+
+  assign old_slot = read_stats[32 * close_segment[1:0] +: 32];
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_DIFFERENCE]) begin
+      mean_difference_a <= 8'(absolute_difference({2'd0, mean_a}, {2'd0, old_slot[7:0]}));
+      mean_difference_b <= 8'(absolute_difference({2'd0, mean_b}, {2'd0, old_slot[15:8]}));
+      spread_difference_a <= 6'(absolute_difference({4'd0, spread_a}, {4'd0, old_slot[21:16]}));
+      spread_difference_b <= 6'(absolute_difference({4'd0, spread_b}, {4'd0, old_slot[27:22]}));
+      old_flag <= old_slot[28];
+      old_count <= old_slot[31:29];
+    end
+  end
+
+  // a hysteresis count of 0 acts as 1
+  assign limit = old_flag ? motion_clear : motion_set;
+  assign count_plus = {1'b0, old_count} + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_COMPARE]) begin
+      raw_moving <= mean_difference_a > mean_threshold || mean_difference_b > mean_threshold
+                 || spread_difference_a > spread_threshold || spread_difference_b > spread_threshold;
+      limit_reached <= count_plus >= {1'b0, limit} || limit == 3'd0;
+    end
+  end
+
+  assign differs = raw_moving ^ old_flag;
+  assign new_flag = frame_has_prev && (differs && limit_reached ? raw_moving : old_flag);
+  assign new_count = frame_has_prev && differs && !limit_reached ? count_plus[2:0] : 3'd0;
+  assign new_slot = {new_count, new_flag, spread_b, spread_a, mean_b, mean_a};
+
+  always_comb begin
+    stats_write_word = read_stats;
+    stats_write_word[32 * close_segment[1:0] +: 32] = new_slot;
+  end
+
+  assign idle = ~valid1 & ~valid2 & ~close_busy & ~fetch_busy;
+
+  // Segments are at least 96 cycles apart, so these two state the engine's budget.
+  assert property (@(posedge clk) disable iff (rst) !(close_start && close_busy));
+  assert property (@(posedge clk) disable iff (rst) !(segment_start && fetch_busy));
+
+endmodule
