@@ -46,6 +46,7 @@ module scu_seam #(
   logic        frame_start;
 
   // stored label of the row
+  logic [12:0] row_count;
   logic [1:0]  label_slot;
   logic        label_waiting;
   logic [5:0]  label_next;
@@ -87,6 +88,7 @@ module scu_seam #(
 
   logic        commit;
   logic        last_bin;
+  logic        frame_drained;
   logic [5:0]  label_distance;
   logic [15:0] center_metric;
   logic [15:0] left_metric;
@@ -96,12 +98,15 @@ module scu_seam #(
 
   assign commit = stage_valid[STAGES-1];
   assign last_bin = bin_valid && bin_position == LAST;
+  assign frame_drained = end_pending && stage_valid == '0 && !label_waiting;
 
   // label word read at row start
+  // rows run to 4,319, beyond the 12 bits of row_start_row, so the unit counts them itself
   always_ff @(posedge clk) begin
     if (rst) begin
       label_read <= 1'b0;
       label_waiting <= 1'b0;
+      row_count <= '0;
     end else begin
       label_read <= row_start;
       if (row_start) begin
@@ -109,14 +114,18 @@ module scu_seam #(
       end else if (label_read_valid) begin
         label_waiting <= 1'b0;
       end
+      if (frame_drained) begin
+        row_count <= '0;
+      end else if (label_read_valid) begin
+        row_count <= row_count + 13'd1;
+      end
     end
   end
 
+  assign label_read_address = row_count[12:2];
+  assign label_slot = row_count[1:0];
+
   always_ff @(posedge clk) begin
-    if (row_start) begin
-      label_read_address <= {1'b0, row_start_row[11:2]};
-      label_slot <= row_start_row[1:0];
-    end
     if (label_read_valid) begin
       label_next <= label_read_data[9*label_slot +: 6];
     end
@@ -235,13 +244,13 @@ module scu_seam #(
       rows_open <= 2'd0;
     end else begin
       row_valid <= commit && position == LAST;
-      end_valid <= end_pending && stage_valid == '0;
+      end_valid <= frame_drained;
       if (frame_end) begin
         end_pending <= 1'b1;
-      end else if (stage_valid == '0) begin
+      end else if (frame_drained) begin
         end_pending <= 1'b0;
       end
-      if (end_pending && stage_valid == '0) begin
+      if (frame_drained) begin
         frame_start <= 1'b1;
       end else if (commit && position == LAST) begin
         frame_start <= 1'b0;
@@ -263,6 +272,8 @@ module scu_seam #(
                   || row_valid || end_valid);
 
   // interface assumptions
+  row_number: assert property (@(posedge clk) disable iff (rst)
+    !row_start || row_start_row == row_count[11:0]);
   bin_spacing: assert property (@(posedge clk) disable iff (rst)
     !bin_valid || stage_valid == '0);
   bin_order: assert property (@(posedge clk) disable iff (rst)
