@@ -345,36 +345,25 @@ module scu_traceback
     if (rst) begin
       label_state <= LABEL_IDLE;
     end else begin
-      case (label_state)
-        LABEL_IDLE: begin
-          if (job_take && !(trace_flush && trace_count == '0)) begin
-            label_state <= LABEL_LOAD;
-          end
+      if (label_state == LABEL_IDLE) begin
+        if (job_take && !(trace_flush && trace_count == '0)) begin
+          label_state <= LABEL_LOAD;
         end
-        LABEL_LOAD: begin
-          if (!own_read) begin
-            label_state <= LABEL_UPDATE;
-          end else if (!label_read) begin
-            label_state <= LABEL_WAIT;
-          end
+      end else if (label_state == LABEL_LOAD) begin
+        if (!own_read) begin
+          label_state <= LABEL_UPDATE;
+        end else if (!label_read) begin
+          label_state <= LABEL_WAIT;
         end
-        LABEL_WAIT: begin
-          if (own_data_valid) begin
-            label_state <= LABEL_UPDATE;
-          end
+      end else if (label_state == LABEL_WAIT) begin
+        if (own_data_valid) begin
+          label_state <= LABEL_UPDATE;
         end
-        LABEL_UPDATE: begin
-          label_state <= LABEL_COMMIT;
-        end
-        LABEL_COMMIT: begin
-          if (commit) begin
-            label_state <= labels_left == 7'd1 ? LABEL_IDLE : LABEL_LOAD;
-          end
-        end
-        default: begin
-          label_state <= LABEL_IDLE;
-        end
-      endcase
+      end else if (label_state == LABEL_UPDATE) begin
+        label_state <= LABEL_COMMIT;
+      end else if (commit) begin
+        label_state <= labels_left == 7'd1 ? LABEL_IDLE : LABEL_LOAD;
+      end
     end
   end
 
