@@ -4,7 +4,6 @@ source $flow_root/settings/place.tcl
 read_stage scan slow
 
 global_placement -timing_driven -density $place_density
-unset_dont_touch [get_cells scan_enable_*]
 estimate_parasitics -placement
 
 repair_design

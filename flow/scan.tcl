@@ -213,7 +213,7 @@ while {[llength $items] > $scan_enable_fanout || $level == 0} {
 foreach item $items {
   [lindex $item 2] connect $scan_enable_net
 }
-# kept through the first timing-driven placement, which would take them out
+# kept as built, since repair would merge the tree into the functional loads
 set_dont_touch [get_cells scan_enable_*]
 
 write_stage scan
