@@ -34,6 +34,8 @@ proc set_layout_rc {} {
   # the platform gives M8 and M9 no resistance, which the grid analysis needs
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # the platform prices clock wires at 51 ohm/um, where the tree is on M5 and up
+  set_wire_rc -clock -layer M5
 }
 
 proc read_flow_sdc {{sdc ""}} {

@@ -8,9 +8,9 @@ FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
 include tools/pnr.mk
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  FLOW_FUNC_SDC=$(FLOW_FUNC_SDC)
+  FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
-.PHONY: floorplan scan-chains place FORCE
+.PHONY: floorplan scan-chains place cts FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -34,16 +34,22 @@ endef
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb flow/settings/scan.tcl))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb flow/settings/place.tcl))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb flow/settings/cts.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan-chains: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
 
 # timing of a stage in the functional mode, as sign-off reads it
+# one corner a session, slow then fast
 $(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_FUNC_SDC)
 	@mkdir -p $(@D)
-	@$(FLOW_ENV) REPORT_STAGE=$* $(PNR) -log $(FLOW_DIR)/reports/$*.log flow/report.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/reports/$*.log; exit 1; }
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) REPORT_STAGE=$* REPORT_CORNER=$$corner $(PNR) -log $(FLOW_DIR)/reports/$*.$$corner.log \
+	    flow/report.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/reports/$*.$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_DIR)/reports/$*.slow.summary.rpt $(FLOW_DIR)/reports/$*.fast.summary.rpt > $@
 	@cat $@
 
 .PRECIOUS: $(FLOW_DIR)/reports/%.summary.rpt

@@ -1,27 +1,72 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Timing of a saved stage in the functional mode as sign-off reads it, with
-# scan_en held low, at the slow corner, or at both with REPORT_CORNERS.
+# scan_en held low, at one corner a session.
 set stage $::env(REPORT_STAGE)
-set corner_list [expr {[info exists ::env(REPORT_CORNERS)] ? $::env(REPORT_CORNERS) : "slow"}]
-set ::clock_tree_built [expr {$stage in {cts route final eco}}]
-read_stage $stage $corner_list $::env(FLOW_FUNC_SDC)
+set corner $::env(REPORT_CORNER)
+set ::clock_tree_built [expr {$stage in {cts grt route final eco}}]
+read_stage $stage $corner $::env(FLOW_FUNC_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage in {route final eco}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 
-set summary [open $flow_dir/reports/$stage.summary.rpt w]
+set summary [open $flow_dir/reports/$stage.$corner.summary.rpt w]
+puts $summary "$corner corner"
 puts $summary "worst setup slack [format %.1f [worst_slack -max]] ps"
 puts $summary "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
 puts $summary "worst hold slack [format %.1f [worst_slack -min]] ps"
+
+# Clock arrival at the flops and SRAM clock pins of clk, late, with the
+# derates of the constraints. The fakeram views have no inner clock delay.
+if {$::clock_tree_built} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|fakeram)} $master]} {
+      continue
+    }
+    set pin [$inst findITerm [expr {[string match fakeram* $master] ? "clk" : "CLK"}]]
+    if {[clock_port $pin] eq "clk"} {
+      lappend arrivals [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts $summary [format "clk latency %.1f to %.1f ps, skew %.1f ps over %d flops and SRAM clock pins" \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [llength $arrivals]]
+}
+
+# hold buffers and threshold flavours
+set hold_area 0.0
+set cell_area 0.0
+set slvt 0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  incr cells
+}
+puts $summary [format "hold buffers %.1f%% of cell area, SLVT %.1f%% of %d cells" \
+  [expr {100.0 * $hold_area / $cell_area}] [expr {100.0 * $slvt / $cells}] $cells]
 close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/$stage.summary.rpt
-report_design_area >> $flow_dir/reports/$stage.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/$stage.$corner.summary.rpt
+report_design_area >> $flow_dir/reports/$stage.$corner.summary.rpt
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > $flow_dir/reports/$stage.setup.rpt
-report_checks -path_delay min -group_path_count 10 > $flow_dir/reports/$stage.hold.rpt
+  > $flow_dir/reports/$stage.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 10 > $flow_dir/reports/$stage.$corner.hold.rpt
