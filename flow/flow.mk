@@ -10,7 +10,7 @@ include tools/pnr.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
-.PHONY: floorplan scan-chains place cts FORCE
+.PHONY: floorplan scan-chains place cts grt route eco final gds layout-image FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -35,11 +35,31 @@ $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl f
 $(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb flow/settings/scan.tcl))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb flow/settings/place.tcl))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb flow/settings/cts.tcl))
+$(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb flow/settings/route.tcl))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb flow/settings/route.tcl))
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/route.odb flow/settings/route.tcl))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/settings/route.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan-chains: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/scu.gds
+layout-image: doc/layout.png
+
+# GDS from the final DEF and the cell library's layout
+$(FLOW_DIR)/scu.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -rd in_def=$(FLOW_DIR)/final.def -rd top_name=scu -rd out_gds=$@ -r flow/gds.py
+
+# picture of the final layout, drawn large and scaled down
+doc/layout.png: $(FLOW_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $(FLOW_DIR))/layout.png \
+	  IMAGE_WIDTH=2400 openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+	convert $(FLOW_DIR)/layout.png -resize 800x -colors 64 $@
 
 # timing of a stage in the functional mode, as sign-off reads it
 # one corner a session, slow then fast

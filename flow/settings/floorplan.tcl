@@ -20,7 +20,6 @@ set survivor_channel 24.0
 set east_column 18.0
 
 # taps
-set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid

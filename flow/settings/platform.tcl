@@ -10,6 +10,7 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram7_2048x39}
 set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
 set row_height 0.270
 set site_width 0.054
 
