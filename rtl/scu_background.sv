@@ -35,17 +35,21 @@ module scu_background (
   input  logic [127:0] stats1_rdata
 );
 
-  localparam logic [3:0] STEP_READ = 4'd0;
-  localparam logic [3:0] STEP_CAPTURE = 4'd2;
-  localparam logic [3:0] STEP_TOTAL = 4'd3;
-  localparam logic [3:0] STEP_SUMS_WRITE = 4'd5;
-  localparam logic [3:0] STEP_MEAN_A = 4'd7;
-  localparam logic [3:0] STEP_MEAN_B = 4'd8;
-  localparam logic [3:0] STEP_SPREAD_A = 4'd9;
-  localparam logic [3:0] STEP_SPREAD_B = 4'd10;
-  localparam logic [3:0] STEP_DIFFERENCE = 4'd11;
-  localparam logic [3:0] STEP_COMPARE = 4'd12;
-  localparam logic [3:0] STEP_STATS_WRITE = 4'd13;
+  // close job steps; a product is ready five steps after its operand
+  localparam logic [4:0] STEP_READ = 5'd0;
+  localparam logic [4:0] STEP_CAPTURE = 5'd2;
+  localparam logic [4:0] STEP_TOTAL_LOW = 5'd3;
+  localparam logic [4:0] STEP_TOTAL_HIGH = 5'd4;
+  localparam logic [4:0] STEP_REFERENCE_A = 5'd5;
+  localparam logic [4:0] STEP_REFERENCE_B = 5'd6;
+  localparam logic [4:0] STEP_SUMS_WRITE = 5'd7;
+  localparam logic [4:0] STEP_MEAN_A = 5'd10;
+  localparam logic [4:0] STEP_MEAN_B = 5'd11;
+  localparam logic [4:0] STEP_SPREAD_A = 5'd12;
+  localparam logic [4:0] STEP_SPREAD_B = 5'd13;
+  localparam logic [4:0] STEP_DIFFERENCE = 5'd14;
+  localparam logic [4:0] STEP_COMPARE = 5'd15;
+  localparam logic [4:0] STEP_STATS_WRITE = 5'd16;
 
   // segment reference and flag
   logic         segment_start;
@@ -108,8 +112,8 @@ module scu_background (
   // close job
   logic         close_start;
   logic         close_busy;
-  logic [3:0]   close_step;
-  logic [15:0]  step_active;
+  logic [4:0]   close_step;
+  logic [16:0]  step_active;
   logic [3:0]   close_segment;
   logic [6:0]   close_cell_row;
   logic         close_first_row;
@@ -138,6 +142,7 @@ module scu_background (
   logic [21:0]  total_sum_b;
   logic [21:0]  total_deviation_a;
   logic [21:0]  total_deviation_b;
+  logic [3:0]   total_carry;
   logic [9:0]   row_reference_a;
   logic [9:0]   row_reference_b;
   logic [127:0] sums_write_word;
@@ -145,15 +150,27 @@ module scu_background (
   // shared constant multiplier
   logic         multiply_small;
   logic [21:0]  multiply_operand;
-  logic         stage1_small;
-  logic [14:0]  stage1_low_a;
-  logic [15:0]  stage1_low_b;
-  logic [14:0]  stage1_high_a;
-  logic [15:0]  stage1_high_b;
-  logic         stage2_small;
-  logic [20:11] stage2_low;
-  logic [20:0]  stage2_high;
-  logic [20:4]  product_upper;
+  logic [21:0]  operand;
+  logic [21:0]  operand_small;
+  logic [21:0]  operand_large;
+  logic [32:0]  term [9];
+  logic [32:0]  level1_sum [3];
+  logic [32:0]  level1_carry [3];
+  logic [32:0]  level2_sum [2];
+  logic [32:0]  level2_carry [2];
+  logic [32:0]  level3_sum;
+  logic [32:0]  level3_carry;
+  logic [32:0]  product_sum;
+  logic [32:0]  product_carry;
+  logic         low_total;
+  logic         low_carry;
+  logic [32:11] upper_sum;
+  logic [32:11] upper_carry;
+  logic [6:0]   middle_total;
+  logic [5:0]   middle_bits;
+  logic         middle_carry;
+  logic [32:22] top_sum;
+  logic [32:22] top_carry;
   logic [32:16] product;
 
   // finalization
@@ -179,8 +196,17 @@ module scu_background (
   logic [31:0]  new_slot;
   logic [127:0] stats_write_word;
 
+  // both differences at once, so the select does not wait for a compare
   function automatic logic [9:0] absolute_difference(input logic [9:0] x, input logic [9:0] y);
-    return x >= y ? x - y : y - x;
+    logic [10:0] forward;
+    logic [9:0]  backward;
+    forward = {1'b0, x} - {1'b0, y};
+    backward = y - x;
+    return forward[10] ? backward : forward[9:0];
+  endfunction
+
+  function automatic logic [31:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return (x & y) | (x & z) | (y & z);
   endfunction
 
   // reference and moving flag, fixed at the first pair of a segment
@@ -334,19 +360,19 @@ module scu_background (
   always_ff @(posedge clk) begin
     if (rst) begin
       close_busy <= 1'b0;
-      close_step <= 4'd0;
+      close_step <= 5'd0;
     end else if (close_start) begin
       close_busy <= 1'b1;
-      close_step <= 4'd0;
+      close_step <= 5'd0;
     end else if (close_busy) begin
       if (close_step == (close_last_row ? STEP_STATS_WRITE : STEP_SUMS_WRITE)) begin
         close_busy <= 1'b0;
       end
-      close_step <= close_step + 4'd1;
+      close_step <= close_step + 5'd1;
     end
   end
 
-  assign step_active = close_busy ? 16'd1 << close_step : 16'd0;
+  assign step_active = close_busy ? 17'd1 << close_step : 17'd0;
 
   // bank accesses; the close job has fixed steps and the prefetch takes the free cycles
   assign stats_bank = close_cell_row[0];
@@ -411,13 +437,25 @@ module scu_background (
     end
   end
 
-  // running sums; the first row of a sub-cell row starts them afresh
+  // running sums in two halves; the first row of a sub-cell row starts them afresh
   always_ff @(posedge clk) begin
-    if (step_active[STEP_TOTAL]) begin
-      total_sum_a <= (close_first_row ? 22'd0 : read_sums[21:0]) + {5'd0, close_sum_a};
-      total_sum_b <= (close_first_row ? 22'd0 : read_sums[43:22]) + {5'd0, close_sum_b};
-      total_deviation_a <= (close_first_row ? 22'd0 : read_sums[65:44]) + {5'd0, close_deviation_a};
-      total_deviation_b <= (close_first_row ? 22'd0 : read_sums[87:66]) + {5'd0, close_deviation_b};
+    if (step_active[STEP_TOTAL_LOW]) begin
+      {total_carry[0], total_sum_a[10:0]} <= (close_first_row ? 12'd0 : {1'b0, read_sums[10:0]}) + {1'b0, close_sum_a[10:0]};
+      {total_carry[1], total_sum_b[10:0]} <= (close_first_row ? 12'd0 : {1'b0, read_sums[32:22]}) + {1'b0, close_sum_b[10:0]};
+      {total_carry[2], total_deviation_a[10:0]} <= (close_first_row ? 12'd0 : {1'b0, read_sums[54:44]})
+                                                 + {1'b0, close_deviation_a[10:0]};
+      {total_carry[3], total_deviation_b[10:0]} <= (close_first_row ? 12'd0 : {1'b0, read_sums[76:66]})
+                                                 + {1'b0, close_deviation_b[10:0]};
+    end
+    if (step_active[STEP_TOTAL_HIGH]) begin
+      total_sum_a[21:11] <= (close_first_row ? 11'd0 : read_sums[21:11]) + {5'd0, close_sum_a[16:11]}
+                          + {10'd0, total_carry[0]};
+      total_sum_b[21:11] <= (close_first_row ? 11'd0 : read_sums[43:33]) + {5'd0, close_sum_b[16:11]}
+                          + {10'd0, total_carry[1]};
+      total_deviation_a[21:11] <= (close_first_row ? 11'd0 : read_sums[65:55]) + {5'd0, close_deviation_a[16:11]}
+                                + {10'd0, total_carry[2]};
+      total_deviation_b[21:11] <= (close_first_row ? 11'd0 : read_sums[87:77]) + {5'd0, close_deviation_b[16:11]}
+                                + {10'd0, total_carry[3]};
     end
   end
 
@@ -428,65 +466,87 @@ module scu_background (
   always_comb begin
     multiply_small = 1'b0;
     case (close_step)
-      4'd0: begin
+      5'd0: begin
         multiply_small = 1'b1;
         multiply_operand = {5'd0, close_sum_a};
       end
-      4'd1: begin
+      5'd1: begin
         multiply_small = 1'b1;
         multiply_operand = {5'd0, close_sum_b};
       end
-      4'd4: multiply_operand = total_sum_a;
-      4'd5: multiply_operand = total_sum_b;
-      4'd6: multiply_operand = total_deviation_a;
+      5'd5: multiply_operand = total_sum_a;
+      5'd6: multiply_operand = total_sum_b;
+      5'd7: multiply_operand = total_deviation_a;
       default: multiply_operand = total_deviation_b;
     endcase
   end
 
-  // Each 11-bit half is multiplied by 683 = 5 x 136 + 3 or by 607 = 9 x 64 + 31, and
-  // 1214 is 607 shifted once, so no stage adds more than 22 bits.
+  // The operand is kept once for each constant, zero for the other, so that the terms
+  // need no select.
   always_ff @(posedge clk) begin
-    stage1_small <= multiply_small;
-    if (multiply_small) begin
-      stage1_low_a <= {2'd0, multiply_operand[10:0], 2'd0} + {4'd0, multiply_operand[10:0]};
-      stage1_low_b <= {4'd0, multiply_operand[10:0], 1'b0} + {5'd0, multiply_operand[10:0]};
-      stage1_high_a <= {2'd0, multiply_operand[21:11], 2'd0} + {4'd0, multiply_operand[21:11]};
-      stage1_high_b <= {4'd0, multiply_operand[21:11], 1'b0} + {5'd0, multiply_operand[21:11]};
-    end else begin
-      stage1_low_a <= {1'b0, multiply_operand[10:0], 3'd0} + {4'd0, multiply_operand[10:0]};
-      stage1_low_b <= {multiply_operand[10:0], 5'd0} - {5'd0, multiply_operand[10:0]};
-      stage1_high_a <= {1'b0, multiply_operand[21:11], 3'd0} + {4'd0, multiply_operand[21:11]};
-      stage1_high_b <= {multiply_operand[21:11], 5'd0} - {5'd0, multiply_operand[21:11]};
+    operand <= multiply_operand;
+    operand_small <= multiply_small ? multiply_operand : 22'd0;
+    operand_large <= multiply_small ? 22'd0 : multiply_operand;
+  end
+
+  // 683 = 512 + 128 + 32 + 8 + 2 + 1 and 1214 = 1024 + 128 + 64 - 2, where the negated
+  // term is inverted and its 1 enters as the low carry
+  assign term[0] = {2'd0, operand_small, 9'd0};
+  assign term[1] = {4'd0, operand, 7'd0};
+  assign term[2] = {6'd0, operand_small, 5'd0};
+  assign term[3] = {8'd0, operand_small, 3'd0};
+  assign term[4] = {10'd0, operand_small, 1'b0};
+  assign term[5] = {11'd0, operand_small};
+  assign term[6] = {1'b0, operand_large, 10'd0};
+  assign term[7] = {5'd0, operand_large, 6'd0};
+  assign term[8] = ~{10'd0, operand_large, 1'b0};
+
+  // carry-save reduction of the nine terms to two rows
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      level1_sum[k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      level1_carry[k] = {majority(term[3 * k][31:0], term[3 * k + 1][31:0], term[3 * k + 2][31:0]), 1'b0};
     end
+    level2_sum[0] = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+    level2_carry[0] = {majority(level1_sum[0][31:0], level1_carry[0][31:0], level1_sum[1][31:0]), 1'b0};
+    level2_sum[1] = level1_carry[1] ^ level1_sum[2] ^ level1_carry[2];
+    level2_carry[1] = {majority(level1_carry[1][31:0], level1_sum[2][31:0], level1_carry[2][31:0]), 1'b0};
+    level3_sum = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
+    level3_carry = {majority(level2_sum[0][31:0], level2_carry[0][31:0], level2_sum[1][31:0]), 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    stage2_small <= stage1_small;
-    if (stage1_small) begin
-      stage2_low <= 10'(({stage1_low_a[13:0], 7'd0} + {3'd0, stage1_low_a, 3'd0} + {5'd0, stage1_low_b}) >> 11);
-      stage2_high <= {stage1_high_a[13:0], 7'd0} + {3'd0, stage1_high_a, 3'd0} + {5'd0, stage1_high_b};
-    end else begin
-      stage2_low <= 10'(({stage1_low_a, 6'd0} + {5'd0, stage1_low_b}) >> 11);
-      stage2_high <= {stage1_high_a, 6'd0} + {5'd0, stage1_high_b};
-    end
+    product_sum <= level3_sum ^ level3_carry ^ level2_carry[1];
+    product_carry <= {majority(level3_sum[31:0], level3_carry[31:0], level2_carry[1][31:0]), 1'b1};
   end
 
-  // the low 11 bits of the low half never carry into the bits that are kept
-  assign product_upper = 17'((stage2_high + {11'd0, stage2_low}) >> 4);
+  // the rows are added in three 11-bit pieces, keeping bits 32 to 16
+  assign low_total = 1'(({1'b0, product_sum[10:0]} + {1'b0, product_carry[10:0]}) >> 11);
 
   always_ff @(posedge clk) begin
-    if (stage2_small) begin
-      product <= {1'b0, product_upper[20:5]};
-    end else begin
-      product <= product_upper[20:4];
-    end
+    low_carry <= low_total;
+    upper_sum <= product_sum[32:11];
+    upper_carry <= product_carry[32:11];
+  end
+
+  assign middle_total = 7'(({1'b0, upper_sum[21:11]} + {1'b0, upper_carry[21:11]} + {11'd0, low_carry}) >> 5);
+
+  always_ff @(posedge clk) begin
+    middle_bits <= middle_total[5:0];
+    middle_carry <= middle_total[6];
+    top_sum <= upper_sum[32:22];
+    top_carry <= upper_carry[32:22];
   end
 
   always_ff @(posedge clk) begin
-    if (step_active[STEP_TOTAL]) begin
+    product <= {top_sum + top_carry + {10'd0, middle_carry}, middle_bits};
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_REFERENCE_A]) begin
       row_reference_a <= product[25:16];
     end
-    if (step_active[STEP_SUMS_WRITE - 4'd1]) begin
+    if (step_active[STEP_REFERENCE_B]) begin
       row_reference_b <= product[25:16];
     end
   end
@@ -509,7 +569,11 @@ module scu_background (
     end
   end
 
-  assign old_slot = read_stats[32 * close_segment[1:0] +: 32];
+  always_ff @(posedge clk) begin
+    if (step_active[STEP_TOTAL_LOW]) begin
+      old_slot <= read_stats[32 * close_segment[1:0] +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (step_active[STEP_DIFFERENCE]) begin
