@@ -67,8 +67,11 @@ module scu_lane_input (
   logic [2:0]  frames_earlier;
   logic [11:0] row_waiting;
   logic [6:0]  rows_outstanding;
+  logic        row_counted;
+  logic        row_dropped;
   logic        limit_ok;
   logic        order_ok;
+  logic        idle_before;
 
   logic        prev_valid;
   logic [6:0]  prev_cell_rows;
@@ -134,7 +137,7 @@ module scu_lane_input (
   assign column_last = segment == 4'd15 && segment_column == 7'd95;
   assign row_last = row_in_cell == 6'd35 && last_cell_row;
   assign flow_ok = limit_ok & order_ok;
-  assign sof_ok = flow_ok & units_idle & ~pair_valid & ~pair_end;
+  assign sof_ok = flow_ok & idle_before & ~pair_valid & ~pair_end;
 
   assign sof_in_frame = enable & head_valid & head.sof & in_frame;
   assign start = enable & head_valid & head.sof & ~in_frame & sof_ok;
@@ -228,8 +231,11 @@ module scu_lane_input (
   end
 
   // flow control
-  // The checks are registered, so they lag one cycle. Every change that tightens them comes
-  // from a row start or a frame end, and no row can start again within that cycle.
+  // The checks are registered, and the row count takes its row starts a cycle late, so the
+  // limit lags two cycles. Every change that tightens the checks comes from a row start or
+  // a frame end, and no row can start again within two cycles of either. The units are
+  // idle for a sof when they were idle with an empty stream in the cycle before, since
+  // nothing can reach them in between.
   assign frames_earlier = frames_started - frames_done - {2'b0, in_frame};
   assign row_waiting = row_open ? row + 12'd1 : row;
 
@@ -237,15 +243,21 @@ module scu_lane_input (
     if (rst) begin
       frames_started <= 3'd0;
       rows_outstanding <= 7'd0;
+      row_counted <= 1'b0;
+      row_dropped <= 1'b0;
       limit_ok <= 1'b0;
       order_ok <= 1'b0;
+      idle_before <= 1'b0;
     end else begin
       if (start) begin
         frames_started <= frames_started + 3'd1;
       end
-      rows_outstanding <= rows_outstanding + {6'd0, row_begin} - {6'd0, label_sent} - {6'd0, abandon & row_open};
+      row_counted <= row_begin;
+      row_dropped <= abandon & row_open;
+      rows_outstanding <= rows_outstanding + {6'd0, row_counted} - {6'd0, label_sent} - {6'd0, row_dropped};
       limit_ok <= rows_outstanding < 7'(scu_pkg::ROW_LIMIT);
       order_ok <= frames_earlier == 3'd0 || (frames_earlier == 3'd1 && rows_written > row_waiting);
+      idle_before <= units_idle & ~pair_valid & ~pair_end;
     end
   end
 
