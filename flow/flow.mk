@@ -10,7 +10,7 @@ include tools/pnr.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
-.PHONY: floorplan scan-chains place cts grt route eco final gds layout-image FORCE
+.PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -75,3 +75,10 @@ $(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_FUNC
 .PRECIOUS: $(FLOW_DIR)/reports/%.summary.rpt
 
 flow-report-%: $(FLOW_DIR)/reports/%.summary.rpt ;
+
+# the placed design against the floorplan and scan targets
+CHECK_DEF ?= $(FLOW_DIR)/place.def
+
+check-floorplan: $(if $(filter $(FLOW_DIR)/place.def,$(CHECK_DEF)),$(FLOW_DIR)/place.odb)
+	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan.log; exit $$status
