@@ -90,8 +90,16 @@ module scu_background (
   logic         valid1;
   logic         first1;
   logic         last1;
+  logic [9:0]   reference_now_a;
+  logic [9:0]   reference_now_b;
+  logic [9:0]   reference_select_a;
+  logic [9:0]   reference_select_b;
   logic [9:0]   luma_a1;
   logic [9:0]   luma_b1;
+  logic [10:0]  forward_a1;
+  logic [9:0]   backward_a1;
+  logic [10:0]  forward_b1;
+  logic [9:0]   backward_b1;
   logic         valid2;
   logic         first2;
   logic         last2;
@@ -180,10 +188,10 @@ module scu_background (
   logic [5:0]   spread_b;
   logic [5:0]   spread_now;
   logic [31:0]  old_slot;
-  logic [7:0]   mean_difference_a;
-  logic [7:0]   mean_difference_b;
-  logic [5:0]   spread_difference_a;
-  logic [5:0]   spread_difference_b;
+  logic [8:0]   mean_delta_a;
+  logic [8:0]   mean_delta_b;
+  logic [6:0]   spread_delta_a;
+  logic [6:0]   spread_delta_b;
   logic         old_flag;
   logic [2:0]   old_count;
   logic [2:0]   limit;
@@ -196,13 +204,17 @@ module scu_background (
   logic [31:0]  new_slot;
   logic [127:0] stats_write_word;
 
-  // both differences at once, so the select does not wait for a compare
-  function automatic logic [9:0] absolute_difference(input logic [9:0] x, input logic [9:0] y);
-    logic [10:0] forward;
-    logic [9:0]  backward;
-    forward = {1'b0, x} - {1'b0, y};
-    backward = y - x;
-    return forward[10] ? backward : forward[9:0];
+  // |delta| > threshold, from two sums side by side rather than a compare after a negation
+  function automatic logic mean_over(input logic [8:0] delta, input logic [7:0] threshold);
+    logic [9:0] extended;
+    extended = {delta[8], delta};
+    return 1'((({2'd0, threshold} - extended) | ({2'd0, threshold} + extended)) >> 9);
+  endfunction
+
+  function automatic logic spread_over(input logic [6:0] delta, input logic [5:0] threshold);
+    logic [7:0] extended;
+    extended = {delta[6], delta};
+    return 1'((({2'd0, threshold} - extended) | ({2'd0, threshold} + extended)) >> 7);
   endfunction
 
   function automatic logic [31:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
@@ -212,18 +224,26 @@ module scu_background (
   // reference and moving flag, fixed at the first pair of a segment
   assign segment_start = pair_valid & pair_segment_first;
 
+  always_comb begin
+    if (frame_has_prev) begin
+      reference_select_a = {next_mean_a, 2'b00};
+      reference_select_b = {next_mean_b, 2'b00};
+    end else if (pair_cell_row_first) begin
+      reference_select_a = pair_luma_a;
+      reference_select_b = pair_luma_b;
+    end else begin
+      reference_select_a = next_row_reference_a;
+      reference_select_b = next_row_reference_b;
+    end
+  end
+
+  assign reference_now_a = segment_start ? reference_select_a : reference_a;
+  assign reference_now_b = segment_start ? reference_select_b : reference_b;
+
   always_ff @(posedge clk) begin
     if (segment_start) begin
-      if (frame_has_prev) begin
-        reference_a <= {next_mean_a, 2'b00};
-        reference_b <= {next_mean_b, 2'b00};
-      end else if (pair_cell_row_first) begin
-        reference_a <= pair_luma_a;
-        reference_b <= pair_luma_b;
-      end else begin
-        reference_a <= next_row_reference_a;
-        reference_b <= next_row_reference_b;
-      end
+      reference_a <= reference_select_a;
+      reference_b <= reference_select_b;
       segment_moving <= frame_has_prev & next_flag;
     end
   end
@@ -316,12 +336,16 @@ module scu_background (
     last1 <= pair_segment_last;
     luma_a1 <= pair_luma_a;
     luma_b1 <= pair_luma_b;
+    forward_a1 <= {1'b0, pair_luma_a} - {1'b0, reference_now_a};
+    backward_a1 <= reference_now_a - pair_luma_a;
+    forward_b1 <= {1'b0, pair_luma_b} - {1'b0, reference_now_b};
+    backward_b1 <= reference_now_b - pair_luma_b;
     first2 <= first1;
     last2 <= last1;
     luma_a2 <= luma_a1;
     luma_b2 <= luma_b1;
-    deviation_a2 <= absolute_difference(luma_a1, reference_a);
-    deviation_b2 <= absolute_difference(luma_b1, reference_b);
+    deviation_a2 <= forward_a1[10] ? backward_a1 : forward_a1[9:0];
+    deviation_b2 <= forward_b1[10] ? backward_b1 : forward_b1[9:0];
   end
 
   assign segment_sum_a_next = (first2 ? 17'd0 : segment_sum_a) + {7'd0, luma_a2};
@@ -577,10 +601,10 @@ module scu_background (
 
   always_ff @(posedge clk) begin
     if (step_active[STEP_DIFFERENCE]) begin
-      mean_difference_a <= 8'(absolute_difference({2'd0, mean_a}, {2'd0, old_slot[7:0]}));
-      mean_difference_b <= 8'(absolute_difference({2'd0, mean_b}, {2'd0, old_slot[15:8]}));
-      spread_difference_a <= 6'(absolute_difference({4'd0, spread_a}, {4'd0, old_slot[21:16]}));
-      spread_difference_b <= 6'(absolute_difference({4'd0, spread_b}, {4'd0, old_slot[27:22]}));
+      mean_delta_a <= {1'b0, mean_a} - {1'b0, old_slot[7:0]};
+      mean_delta_b <= {1'b0, mean_b} - {1'b0, old_slot[15:8]};
+      spread_delta_a <= {1'b0, spread_a} - {1'b0, old_slot[21:16]};
+      spread_delta_b <= {1'b0, spread_b} - {1'b0, old_slot[27:22]};
       old_flag <= old_slot[28];
       old_count <= old_slot[31:29];
     end
@@ -592,8 +616,8 @@ module scu_background (
 
   always_ff @(posedge clk) begin
     if (step_active[STEP_COMPARE]) begin
-      raw_moving <= mean_difference_a > mean_threshold || mean_difference_b > mean_threshold
-                 || spread_difference_a > spread_threshold || spread_difference_b > spread_threshold;
+      raw_moving <= mean_over(mean_delta_a, mean_threshold) | mean_over(mean_delta_b, mean_threshold)
+                  | spread_over(spread_delta_a, spread_threshold) | spread_over(spread_delta_b, spread_threshold);
       limit_reached <= count_plus >= {1'b0, limit} || limit == 3'd0;
     end
   end
