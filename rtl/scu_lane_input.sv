@@ -116,13 +116,15 @@ module scu_lane_input (
     end
   end
 
+  // A free entry takes the port's data whether or not a pair is offered, which keeps
+  // the late valid out of the load enables.
   always_ff @(posedge clk) begin
     if (pop & fill[1]) begin
       head <= second;
-    end else if (push & (fill == 2'd0 | pop)) begin
+    end else if (fill == 2'd0 | (fill == 2'd1 & pop)) begin
       head <= incoming;
     end
-    if (push & fill[0] & ~pop) begin
+    if (!fill[1]) begin
       second <= incoming;
     end
   end
@@ -134,7 +136,6 @@ module scu_lane_input (
   end
 
   // decision on the head pair
-  assign column_last = segment == 4'd15 && segment_column == 7'd95;
   assign row_last = row_in_cell == 6'd35 && last_cell_row;
   assign flow_ok = limit_ok & order_ok;
   assign sof_ok = flow_ok & idle_before & ~pair_valid & ~pair_end;
@@ -182,7 +183,15 @@ module scu_lane_input (
     end
   end
 
-  // frame position
+  // frame position; column_last marks column 1535 as the next one
+  always_ff @(posedge clk) begin
+    if (rst | abandon | frame_finish) begin
+      column_last <= 1'b0;
+    end else if (emit) begin
+      column_last <= !head.eol && segment == 4'd15 && segment_column == 7'd94;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | abandon | frame_finish) begin
       row_open <= 1'b0;
