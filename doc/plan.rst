@@ -279,12 +279,12 @@ The ports between the units of a lane are fixed as follows.
      input  logic [2:0] label_hysteresis     // Hl, passed through to the traceback with each row
      row start, a one-cycle pulse when the input unit takes the first pair of a row (after its flow-control checks):
      input  logic        row_start
-     input  logic [11:0] row_start_row       // row number y within the frame
+     input  logic [12:0] row_start_row       // row number y within the frame
      bin costs, one pulse per bin, in order p = 0..POSITIONS-1 for every row, at least 24 cycles apart; the first bin of a row comes at least 20 cycles after that row's row_start:
      input  logic        bin_valid
      input  logic [14:0] bin_cost            // C[y][p]
      input  logic [5:0]  bin_position        // p
-     input  logic [11:0] bin_row             // y
+     input  logic [12:0] bin_row             // y
      frame end, a one-cycle pulse after the last bin of the frame's last complete row (normal end, framing error or disable); bins of a broken row may have arrived before it and must be discarded (no row result for them):
      input  logic        frame_end
      output logic        idle                // no bin, row result or label read in flight; the input unit waits for it before taking a sof
@@ -311,7 +311,7 @@ The ports between the units of a lane are fixed as follows.
      status to the lane:
      output logic        label_sent          // one-cycle pulse per label handshake
      output logic [2:0]  frames_done         // wrapping count of frames whose end marker has been processed and whose label words are all written
-     output logic [11:0] rows_written        // leading rows of the oldest unfinished frame whose label words are written (a multiple of 4 while the frame runs; 0 when the traceback starts a new frame)
+     output logic [12:0] rows_written        // leading rows of the oldest unfinished frame whose label words are written (a multiple of 4 while the frame runs; 0 when the traceback starts a new frame)
      output logic        busy                // anything queued, being traced, being written, or in the label FIFO
      survivor SRAM wrapper (scu_sram_256x128, instance u_survivor in the lane): output surv_ce, surv_we, [7:0] surv_addr, [127:0] surv_wdata; input [127:0] surv_rdata
      label SRAM wrapper (scu_sram_2048x39, instance u_labels in the lane): output label_ce, label_we, [10:0] label_addr, [38:0] label_wdata; input [38:0] label_rdata

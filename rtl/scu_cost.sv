@@ -12,16 +12,16 @@ module scu_cost #(
   input  logic        pair_end,
   input  logic [19:0] pair_a,
   input  logic [19:0] pair_b,
-  input  logic [11:0] pair_row,
+  input  logic [12:0] pair_row,
   input  logic        pair_row_first,
   input  logic        pair_moving,
 
   output logic        row_start,
-  output logic [11:0] row_start_row,
+  output logic [12:0] row_start_row,
   output logic        bin_valid,
   output logic [14:0] bin_cost,
   output logic [5:0]  bin_position,
-  output logic [11:0] bin_row,
+  output logic [12:0] bin_row,
   output logic        frame_end,
   output logic        idle
 );
@@ -40,7 +40,7 @@ module scu_cost #(
   logic [9:0]  chroma_b;
   logic [9:0]  last_luma_a;
   logic [9:0]  last_luma_b;
-  logic [11:0] row_held;
+  logic [12:0] row_held;
 
   logic [10:0] luma_forward;
   logic [9:0]  luma_backward;

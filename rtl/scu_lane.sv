@@ -55,7 +55,7 @@ module scu_lane #(
   logic                pair_end;
   logic [19:0]         pair_a;
   logic [19:0]         pair_b;
-  logic [11:0]         pair_row;
+  logic [12:0]         pair_row;
   logic                pair_row_first;
   logic [3:0]          pair_segment;
   logic                pair_segment_first;
@@ -80,11 +80,11 @@ module scu_lane #(
 
   logic                cost_idle;
   logic                row_start;
-  logic [11:0]         row_start_row;
+  logic [12:0]         row_start_row;
   logic                bin_valid;
   logic [14:0]         bin_cost;
   logic [5:0]          bin_position;
-  logic [11:0]         bin_row;
+  logic [12:0]         bin_row;
   logic                frame_end;
 
   logic                seam_idle;
@@ -101,7 +101,7 @@ module scu_lane #(
 
   logic                label_sent;
   logic [2:0]          frames_done;
-  logic [11:0]         rows_written;
+  logic [12:0]         rows_written;
   logic                traceback_busy;
   logic                surv_ce;
   logic                surv_we;

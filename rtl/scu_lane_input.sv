@@ -14,13 +14,13 @@ module scu_lane_input (
   input  logic                units_idle,
   input  logic                label_sent,
   input  logic [2:0]          frames_done,
-  input  logic [11:0]         rows_written,
+  input  logic [12:0]         rows_written,
 
   output logic                pair_valid,
   output logic                pair_end,
   output logic [19:0]         pair_a,
   output logic [19:0]         pair_b,
-  output logic [11:0]         pair_row,
+  output logic [12:0]         pair_row,
   output logic                pair_row_first,
   output logic [3:0]          pair_segment,
   output logic                pair_segment_first,
@@ -59,13 +59,13 @@ module scu_lane_input (
   logic        error_counted;
   logic [6:0]  segment_column;
   logic [3:0]  segment;
-  logic [11:0] row;
+  logic [12:0] row;
   logic [6:0]  cell_row;
   logic [5:0]  row_in_cell;
 
   logic [2:0]  frames_started;
   logic [2:0]  frames_earlier;
-  logic [11:0] row_waiting;
+  logic [12:0] row_waiting;
   logic [6:0]  rows_outstanding;
   logic        row_counted;
   logic        row_dropped;
@@ -197,7 +197,7 @@ module scu_lane_input (
       row_open <= 1'b0;
       segment_column <= 7'd0;
       segment <= 4'd0;
-      row <= 12'd0;
+      row <= 13'd0;
       cell_row <= 7'd0;
       row_in_cell <= 6'd0;
     end else if (emit) begin
@@ -205,7 +205,7 @@ module scu_lane_input (
       if (head.eol) begin
         segment_column <= 7'd0;
         segment <= 4'd0;
-        row <= row + 12'd1;
+        row <= row + 13'd1;
         if (row_in_cell == 6'd35) begin
           row_in_cell <= 6'd0;
           cell_row <= cell_row + 7'd1;
@@ -246,7 +246,7 @@ module scu_lane_input (
   // idle for a sof when they were idle with an empty stream in the cycle before, since
   // nothing can reach them in between.
   assign frames_earlier = frames_started - frames_done - {2'b0, in_frame};
-  assign row_waiting = row_open ? row + 12'd1 : row;
+  assign row_waiting = row_open ? row + 13'd1 : row;
 
   always_ff @(posedge clk) begin
     if (rst) begin

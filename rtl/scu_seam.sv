@@ -10,12 +10,12 @@ module scu_seam #(
   input  logic [2:0]   label_hysteresis,
 
   input  logic         row_start,
-  input  logic [11:0]  row_start_row,
+  input  logic [12:0]  row_start_row,
 
   input  logic         bin_valid,
   input  logic [14:0]  bin_cost,
   input  logic [5:0]   bin_position,
-  input  logic [11:0]  bin_row,
+  input  logic [12:0]  bin_row,
 
   input  logic         frame_end,
   output logic         idle,
@@ -101,7 +101,6 @@ module scu_seam #(
   assign frame_drained = end_pending && stage_valid == '0 && !label_waiting;
 
   // label word read at row start
-  // rows run to 4,319, beyond the 12 bits of row_start_row, so the unit counts them itself
   always_ff @(posedge clk) begin
     if (rst) begin
       label_read <= 1'b0;
@@ -273,13 +272,13 @@ module scu_seam #(
 
   // interface assumptions
   row_number: assert property (@(posedge clk) disable iff (rst)
-    !row_start || row_start_row == row_count[11:0]);
+    !row_start || row_start_row == row_count);
   bin_spacing: assert property (@(posedge clk) disable iff (rst)
     !bin_valid || stage_valid == '0);
   bin_order: assert property (@(posedge clk) disable iff (rst)
     !bin_valid || (7'(bin_position) < 7'(POSITIONS) && (bin_position == 6'd0 || bin_position == position + 6'd1)));
   bin_first_row: assert property (@(posedge clk) disable iff (rst)
-    !(bin_valid && bin_position == 6'd0 && frame_start) || bin_row == 12'd0);
+    !(bin_valid && bin_position == 6'd0 && frame_start) || bin_row == 13'd0);
   label_before_bin: assert property (@(posedge clk) disable iff (rst)
     !(bin_valid && bin_position == 6'd0) || !label_waiting);
   rows_open_bound: assert property (@(posedge clk) disable iff (rst)

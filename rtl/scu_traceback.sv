@@ -26,7 +26,7 @@ module scu_traceback
 
   output logic         label_sent,
   output logic [2:0]   frames_done,
-  output logic [11:0]  rows_written,
+  output logic [12:0]  rows_written,
   output logic         busy,
 
   output logic         surv_ce,
@@ -408,7 +408,7 @@ module scu_traceback
         frames_done <= frames_done + 3'd1;
         rows_written <= '0;
       end else if (commit && write_needed) begin
-        rows_written <= label_row[11:0] + 12'd1;
+        rows_written <= label_row + 13'd1;
       end
     end
   end
