@@ -93,15 +93,18 @@ Framing errors
    * ``eol`` on a pair that is not column 1,535, or column 1,535 without ``eol``;
    * ``sof`` on a pair that is not the first pair of a frame, while a frame is
      in progress (the new frame starts with this pair);
-   * a pair without ``sof`` after a frame has ended, counted once until the
-     next ``sof``; such pairs are taken and discarded.
+   * a pair without ``sof`` after a frame has ended or after a reset or
+     restart, counted once until the next ``sof``; such pairs are taken and
+     discarded;
+   * a ``sof`` pair that also carries ``eol`` (the frame opens and breaks at
+     once, with no complete row).
 
    On a framing error the current frame is abandoned. Its complete rows
    (those whose ``eol`` pair was taken) are flushed: each gets its label, and
    the last label carries ``label<k>_eof``. The broken row gets no label and
    leaves the row count below. A frame with no complete row sends no labels.
-   The lane then discards pairs until the next ``sof``, and the next frame has
-   no valid previous frame.
+   The lane then discards pairs until the next ``sof`` without counting them
+   again, and the next frame has no valid previous frame.
 
 Flow control
    The lane holds ``pix<k>_ready`` low (through its buffer) in these cases,
@@ -265,7 +268,8 @@ Lane enables
 ~~~~~~~~~~~~
 
 When the core sees a lane's enable fall, the lane drops ``pix<k>_ready``,
-abandons its partial row, and flushes the complete rows it has taken as at the
+abandons its partial row (pairs already in its buffer are discarded), and
+flushes the complete rows it has taken as at the
 end of a frame, with ``label<k>_eof`` on the last label. Its clock gate closes
 when the flush is done and its label FIFO is empty. When the enable rises, the
 gate opens, the lane is held in reset for 4 cycles, and it then waits for a
