@@ -42,14 +42,37 @@ proc read_flow_sdc {{sdc ""}} {
   global flow_sdc dont_use_cells
   read_sdc [expr {$sdc eq "" ? $flow_sdc : $sdc}]
   set_dont_use $dont_use_cells
-  set_layout_rc
 }
 
 proc read_stage {stage corner_list {sdc ""}} {
   global flow_dir
   load_libraries $corner_list
   read_db $flow_dir/$stage.odb
+  set_layout_rc
   read_flow_sdc $sdc
+}
+
+# Extracts the routed wires and hands them to the timer by SPEF, the same
+# parasitics at every corner.
+proc extract_wires {name corner_list} {
+  global platform_dir flow_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/$name.spef
+  if {[llength $corner_list] > 1} {
+    foreach corner $corner_list {
+      read_spef -corner $corner $flow_dir/$name.spef
+    }
+  } else {
+    read_spef $flow_dir/$name.spef
+  }
+}
+
+# The port delays count from the clock arrival that the constraints find
+# when they are read, so behind the tree they are read again once the
+# parasitics are in.
+proc reread_sdc {{sdc ""}} {
+  read_flow_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
 
 proc write_stage {stage} {

@@ -154,9 +154,8 @@ detailed_placement
 # Port budgets and clock latencies follow the built tree, so the constraints
 # are read again before repair.
 set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_sdc
 
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

@@ -7,7 +7,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires eco_before $corners
+reread_sdc
 puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 set places {}
@@ -45,7 +46,7 @@ global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/eco.drc.rpt -verbose 1
 check_wiring
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires eco_after $corners
 puts [format "eco: after, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 report_cell_mix eco
 write_stage eco

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -verbose -congestion_report_file $flow_dir/reports/grt.congestion.rpt
 
 estimate_parasitics -global_routing
+reread_sdc
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

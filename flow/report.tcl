@@ -10,11 +10,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage in {route final eco}} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires $stage.$corner $corner
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  reread_sdc $::env(FLOW_FUNC_SDC)
 }
 
 set summary [open $flow_dir/reports/$stage.$corner.summary.rpt w]

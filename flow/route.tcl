@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route
 estimate_parasitics -global_routing
+reread_sdc
 if {[worst_slack -max] < $route_least_slack} {
   error [format "route: setup slack of %.1f ps at global routing, under %.1f" [worst_slack -max] $route_least_slack]
 }
