@@ -153,3 +153,71 @@ to M9 use cut pitches of 0.078 and 0.114 um, because the default ones break the
 via spacing rules of the kit's deck. The platform gives M8 and M9 no
 resistance, so the flow sets 8.4e-3 and 8.9e-3 per um from the extraction
 rules for the grid analysis. Signals are routed on M2 to M7 only.
+
+Scan chains
+-----------
+
+Every flip-flop is swapped for its scan twin of the same drive (SDFHx1 for
+DFFHQNx1) right after the floorplan. None has an asynchronous reset, since
+the RTL resets synchronously. After a first global placement the 16 chains
+are stitched by location. They are shared between the clock domains in
+proportion to their flip-flops, at least one each, and the larger domain
+takes the lower chain numbers: chains 0 to 14 on ``clk`` and chain 15 on
+``hclk`` at the first synthesis, so no chain needs a lockup latch. Each
+domain is cut into strips of equal count by x, and a chain runs north up the
+west half of its strip and back south down the east half, so that both ends
+lie near its ports on the south edge. No chain ends on the first stage
+(``meta``) of a synchronizer. SDFH has only QN, so every cell of a chain
+passes on the inverse of its SI. The RTL ties ``scan_out`` low through a port
+buffer, which is moved onto the end of its chain.
+
+The flow writes the chain list to ``build/flow/scan_chains.txt``: one line
+per chain (number, clock, length, ports), then its cells from ``scan_in`` to
+``scan_out``.
+
+``scan_en`` drives the SE pins through a tree of its own: groups of at most
+24 pins get a BUFx4f at their centre, and the buffers are grouped the same
+way (BUFx8, BUFx12f) until the port's net has few loads left. The tree is
+kept as built, because repair would otherwise merge it into the functional
+loads of ``scan_en``.
+
+Clock tree
+----------
+
+Each lane has one clock gate in the RTL, and its flip-flops spread over the
+die from the pixel column to the label column. The gate is therefore copied
+for every region of at most 288 flip-flops and 96 um, and every copy takes
+the same clock, enable and test enable. Below each copy, leaf buffers
+(BUFx6f) drive groups of at most 30 flip-flops within 24 um, and where a copy
+has more than eight leaves, branch buffers (BUFx12f) drive groups of leaves.
+No flip-flop is more than two buffers below its gate. The gates, copies and
+all clock buffers are LVT. The tree builder then makes the trunk from
+``clk`` to the gate copies and the ungated flip-flops, and from ``hclk`` to
+the register file, with a bound of 60 ps on its own skew.
+
+The SRAM clock pins are taken off the tree while it is built. Afterwards
+each gets its own leaf driver beside its clock pin, fed from the net that
+feeds the leaf of its wrapper's flip-flops nearest to that pin, and sized
+from BUFx6f to BUFx24 so that the pin sees the clock when the wrapper's
+flip-flops do. A 25 fF macro clock pin on a shared leaf would slow that leaf
+and skew its flip-flops.
+
+Clock wires are estimated at the resistance of M5 before routing, since the
+platform's default (51 ohm/um) is far above the layers the tree is routed
+on. After the tree the constraints are read again with the tree built, and
+setup and hold are repaired at the slow and the fast corner. The fakeram
+views ask for 50 ps of hold at every pin, so most hold buffers stand in front
+of the SRAM inputs.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with the global
+routing capacity reduced by a quarter on every layer. Detailed routing
+starts only when the global routes have no overflow and the setup slack is
+no worse than -20 ps. The ECO stage extracts the routed design, repairs the
+remaining hold and setup misses at both corners, and routes the nets of new
+and moved cells again. The rows are then filled with filler and decap cells
+of every threshold flavour, and the GDS is streamed from the final DEF with
+the platform's layer map, each standard cell kept as an instance of the
+library's layout. The fakeram macros have no layout and stay empty cells.
