@@ -59,7 +59,7 @@ $(FLOW_DIR)/scu.gds: $(FLOW_DIR)/final.odb flow/gds.py
 doc/layout.png: $(FLOW_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $(FLOW_DIR))/layout.png \
 	  IMAGE_WIDTH=2400 openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
-	convert $(FLOW_DIR)/layout.png -resize 800x -colors 64 $@
+	convert $(FLOW_DIR)/layout.png -resize 640x -colors 48 $@
 
 # timing of a stage in the functional mode, as sign-off reads it
 # one corner a session, slow then fast
