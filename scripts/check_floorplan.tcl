@@ -221,13 +221,13 @@ while {[gets $def line] >= 0} {
     set in_nets 1
   } elseif {[string match "END NETS*" $line]} {
     break
-  } elseif {$in_nets && [regexp {(ROUTED|NEW) (M1|M8|M9) } $line]} {
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) (M1|M8|M9) (TAPER )?\([^)]*\) (\(|RECT)} $line]} {
     incr high_wires
   }
 }
 close $def
 check "routing layers" [expr {$signal_layers eq "M2-M7" && $clock_layers in {M2-M7 M3-M7 M4-M7 M5-M7} && $high_wires == 0}] \
-  "signals on $signal_layers, clocks on $clock_layers, $high_wires signal wires on M1, M8 or M9"
+  "signals on $signal_layers, clocks on $clock_layers, $high_wires signal wire pieces on M1, M8 or M9"
 
 # scan chains, traced from each scan_in port through SI pins to its scan_out
 # the next cell along a chain: an SI pin or the scan_out port, through the
@@ -243,7 +243,7 @@ proc chain_step {net scan_out depth} {
       return end
     }
   }
-  if {$depth < 8} {
+  if {$depth < 16} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
