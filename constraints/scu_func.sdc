@@ -51,12 +51,6 @@ set_input_delay {*}$fabric -min 0 $bus_inputs
 set_output_delay {*}$fabric -max 1000 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
-# scan enable, south edge
-set_input_delay {*}$core -max 470 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric -max 470 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-
 # scan chains
 # Chain 15 holds the hclk flip-flops and the other chains the clk flip-flops,
 # so each pair of scan ports is timed on the clock of its chain.
