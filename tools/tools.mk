@@ -24,11 +24,9 @@ $(SYNTH_DIR)/scu.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 	@grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
 
-# The layout gets the functional constraints with scan_en left free, so that
-# its hold repair also covers the shift paths.
 $(SYNTH_DIR)/scu.sdc: $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
-	grep -v "^set_case_analysis 0 \[get_ports scan_en\]" $< > $@
+	cp $< $@
 
 # equivalence of a netlist with the rtl
 # EQ_NETLIST names the netlist. EQ_JOB=scan holds scan_en at 0 and leaves the
