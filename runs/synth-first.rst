@@ -104,10 +104,35 @@ The equivalence check was also run on a netlist with two label outputs
 swapped, which it did not pass. A netlist is only taken as equal when the
 checker proves it so.
 
-On the 48-position netlist, the early sign-off run passed the constraints,
-exceptions and port budgets in both modes, and the crossings check passed
-with five crossing entries: the reset pins in each mode, the handshake
-synchronizers and the two held copies.
+The 48-position netlist was then taken through the floorplan, scan and
+placement stages of the layout flow. The placed netlist, with its 16 chains
+stitched and its repair buffers, was proved equal to the RTL with
+``scan_en`` held at 0 and ``scan_out`` left out of both designs, in 12 s.
+
+On the synthesized and on the placed 48-position design, the early sign-off
+run passed the constraints, exceptions and port budgets in both modes. The
+hclk chain holds the 786 hclk flip-flops and is chain 15, as the constraints
+assume. The crossings check passed on the synthesized netlist with five
+crossing entries: the reset pins in each mode, the handshake synchronizers
+and the two held copies.
+
+Constraints for the layout
+--------------------------
+
+The layout was first given the functional constraints with ``scan_en`` free,
+so that hold repair would see the shift paths. Placement then reported a
+worst slack of -1,034 ps from ``scan_en`` to the scan enable pins, because
+the port was timed against both clocks on their functional periods. The
+shift checks of the scan flip-flops stay timed under the case analysis of
+the functional mode, so the layout now reads the functional constraints
+unchanged. Placement of the same netlist then ended with +62 ps.
+
+============================================  ===========  ====================================
+placement of the 48-position netlist          worst slack  worst path
+============================================  ===========  ====================================
+functional constraints, ``scan_en`` free      -1,034 ps    ``scan_en`` to a scan enable pin
+functional constraints as signed off          +62 ps       enable of the clock gate of lane 0
+============================================  ===========  ====================================
 
 Not checked
 -----------
@@ -116,7 +141,7 @@ The RTL can read past the end of three arrays (``metric_array`` of the seam
 unit at 48 positions, ``queue`` and ``survivor_word`` of the traceback unit).
 The reference holds an unknown value there, which the netlist may replace with
 any value, so the proof covers these reads only if the indexes never pass the
-end. The netlist with stitched scan chains is not proved yet. The one
-routed netlist that was tried came from a synthesis of RTL that was being
-edited, and its check ended without a proof. Glitches on clocks and resets are
-not looked for by the equivalence check.
+end. The routed netlist is not proved yet. Glitches on clocks and resets are
+not looked for by the equivalence check. The scan enable tree is timed only in
+the shift mode, which the layout does not repair, so its hold is left to
+sign-off.
