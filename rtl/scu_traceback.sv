@@ -155,7 +155,9 @@ module scu_traceback
   logic       fifo_pop;
 
   // row queue
-  assign queue_head = queue[queue_read];
+  // the pointers wrap at QUEUE_DEPTH, but the index is wider than the array, so the
+  // read is guarded to keep synthesis from filling the unused codes with any value
+  assign queue_head = queue_read < 6'(QUEUE_DEPTH) ? queue[queue_read] : '0;
 
   always_ff @(posedge clk) begin
     if (row_valid || end_valid) begin
@@ -209,7 +211,8 @@ module scu_traceback
   end
 
   // trace step
-  assign step = survivor_word[2*trace_position +: 2];
+  // positions never pass POSITIONS - 1; the guard keeps the select inside the word
+  assign step = {1'b0, trace_position} < 7'(POSITIONS) ? survivor_word[2*trace_position +: 2] : 2'd0;
 
   always_comb begin
     next_position = trace_position;
