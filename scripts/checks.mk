@@ -4,8 +4,9 @@
 CHECKS_DIR ?= build/checks
 FLOW_HOME ?= /opt/orfs/flow
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CHECK_RTL = rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: check-scan check-targets
+.PHONY: check-scan check-xprop check-xprop-rtl check-xprop-netlist check-targets
 
 no_simulator = echo "$(1): FAIL no simulator, tools/sim.mk defines none"; exit 1
 
@@ -26,6 +27,32 @@ check-scan:
 	  > $(SCAN_DIR)/files.f
 	@$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log); \
 	  tclsh scripts/sim_verdict.tcl $@ $$? $(SCAN_DIR)/sim.log "scan shift"
+
+# no unknown control output after reset, on the rtl and on the routed netlist
+XPROP_RTL ?= $(CHECK_RTL)
+XPROP_NETLIST ?= build/flow/final.v
+XPROP_DIR = $(CHECKS_DIR)/xprop
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	@rm -rf $(XPROP_DIR)/rtl
+	@mkdir -p $(XPROP_DIR)/rtl
+	@$(if $(simulate_rtl),,$(call no_simulator,$@))
+	@printf '%s\n' $(XPROP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
+	  tb/models/fakeram7_2048x39.sv tests/xprop_tb.sv > $(XPROP_DIR)/rtl/files.f
+	@$(call simulate_rtl,xprop_tb,$(XPROP_DIR)/rtl/files.f,$(XPROP_DIR)/rtl/sim.log); \
+	  tclsh scripts/sim_verdict.tcl $@ $$? $(XPROP_DIR)/rtl/sim.log xprop
+
+check-xprop-netlist:
+	@rm -rf $(XPROP_DIR)/netlist
+	@mkdir -p $(XPROP_DIR)/netlist
+	@$(if $(simulate_netlist),,$(call no_simulator,$@))
+	@tclsh scripts/cell_shells.tcl $@ $(XPROP_NETLIST) $(XPROP_DIR)/netlist/cell_flavours.v $(KIT_MODELS)
+	@printf '%s\n' $(KIT_MODELS) $(XPROP_DIR)/netlist/cell_flavours.v tb/models/fakeram_256x128.sv \
+	  tb/models/fakeram7_2048x39.sv $(XPROP_NETLIST) tests/xprop_tb.sv > $(XPROP_DIR)/netlist/files.f
+	@$(call simulate_netlist,xprop_tb,$(XPROP_DIR)/netlist/files.f,$(XPROP_DIR)/netlist/sim.log); \
+	  tclsh scripts/sim_verdict.tcl $@ $$? $(XPROP_DIR)/netlist/sim.log xprop
 
 # clock tree, threshold mix and hold buffers of a routed stage at both corners
 TARGETS_REPORTS ?= build/flow/reports
