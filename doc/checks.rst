@@ -1,0 +1,131 @@
+Own checks
+==========
+
+Sign-off judges the function, timing, layout and power of the seam cutter but
+does not shift the scan chains, look for unknown outputs after reset, or
+measure the clock tree, threshold mix and hold buffer targets of the plan.
+Three checks of the project cover these. Each is a make target in
+``scripts/checks.mk``, prints one line that starts with its name and PASS or
+FAIL with its figures, and exits non-zero on a failure. A missing tool, file or
+report line, or a line that cannot be parsed, is a failure. The simulations
+use the four-state simulator, whose command lines stand in ``tools/sim.mk``,
+and write to ``build/checks/``.
+
+=================  ===========================================  ===================================================
+target             reads                                        passes when
+=================  ===========================================  ===================================================
+``check-scan``     routed netlist, chain list, the kit's cell   every chain returns its input after exactly its
+                   models                                       length in cycles, inverted for odd lengths
+``check-xprop``    RTL and routed netlist                       no control output is unknown after both resets
+``check-targets``  the routed stage's summaries at the slow     skew, insertion delay, SLVT share and hold buffer
+                   and fast corners                             area are within the budgets of the plan
+=================  ===========================================  ===================================================
+
+Scan shift
+----------
+
+``check-scan`` first reads the chain list and the netlist, and requires 16
+chains on their own ``scan_in`` and ``scan_out`` bits, lengths that equal the
+cells listed, and every scan flip-flop of the netlist in exactly one chain. It
+then simulates the netlist with ``scan_en`` high and the shift clock on
+both ``clk`` and ``hclk``, from an unknown state. Each ``scan_in`` gets its
+own pseudo-random sequence for the length of the longest chain plus 128
+cycles, and each ``scan_out`` must give back its own sequence delayed by the
+chain's length. Because every SDFH cell passes on the inverse of its SI, the
+sequence comes back inverted when the length is odd. A chain that fails is
+reported with the delay and polarity that explain its output, if any.
+
+The kit ships Verilog models of the RVT cells only, so each LVT and SLVT cell
+is simulated by its RVT model through a shell generated into the build
+folder. The SRAMs take the testbench's models and play no part in shift.
+
+The run has no delays, so it shows the order, polarity and connection of the
+chains, their clock and scan enable paths, and the clock gates opened by
+``scan_en``. Shift timing is left to sign-off's shift mode. Capture is not
+simulated and no test pattern is generated, so fault coverage is not known.
+
+Unknown outputs after reset
+---------------------------
+
+``check-xprop`` runs the same testbench (``tests/xprop_tb.sv``) on the RTL
+(``check-xprop-rtl``) and on the routed netlist (``check-xprop-netlist``),
+both starting with every register and SRAM word unknown. Both resets are
+asserted from time zero for the minimum length that the interface gives, and
+are released on a falling edge of their own clock. The AHB master
+then stays idle for 200 cycles, with a default slave driving ``ahb_hready``.
+It then sets FRAME_HEIGHT to 1, enables lane 0 and commits. Lane 0 takes two
+whole rows and then the ``sof`` of a second frame, which abandons the first
+and flushes the labels of its two rows, and then 300 more pairs. The
+blender's ``label0_ready`` is low in a quarter of the cycles.
+
+From the end of both resets to the end of the run, these outputs are
+sampled shortly before every rising edge of their clock and must never be
+unknown:
+
+===============================================================  =========
+outputs                                                          clock
+===============================================================  =========
+``pix<k>_ready``, ``label<k>_valid``, ``label<k>_sof``,          ``clk``
+``label<k>_eof``
+``ahb_hreadyout``, ``ahb_hresp``                                 ``hclk``
+===============================================================  =========
+
+The run also fails if a register write gets an error response, if lane 0
+sends other than two labels, or if it has not ended after 20 us.
+
+Inputs that the protocols leave free are driven unknown: the pixel flags and
+data while valid is low, the AHB address and control while no transfer is
+requested, and ``ahb_hwdata`` outside the data phase of a write. The data
+outputs ``label<k>_seam`` and ``ahb_hrdata`` are not checked.
+
+The lanes' concurrent assertions are switched off until both resets have
+been asserted for their minimum length. At the first clock edge the
+synchronized core reset is still unknown, so their ``disable iff`` does not
+hold and 17 assertions in each lane fail. The RTL treats an unknown
+condition of an ``if`` as false, which can hide an unknown, so the netlist
+run is the stronger one. The netlist is simulated without delays. Only one
+reset sequence is run, with both resets together. Each reset alone and in
+mid-traffic is the testbench's work.
+
+Clock tree, threshold mix and hold buffers
+------------------------------------------
+
+``check-targets`` reads ``build/flow/reports/final.slow.summary.rpt`` and
+``final.fast.summary.rpt``, which the layout flow writes from the extracted
+routed design in the functional mode. ``TARGETS_STAGE`` names another stage.
+At each corner it holds these figures to the budgets of the plan:
+
+=======================  ============================================================
+figure                   as the report measures it
+=======================  ============================================================
+clock skew               latest less earliest late arrival at the flip-flops and SRAM
+                         clock pins of ``clk``
+insertion delay          latest of those arrivals, from the ``clk`` port
+SLVT share               SLVT cells over standard cells, without taps, fill and decaps
+hold buffer area         area of the cells that hold repair added, over standard cell
+                         area
+=======================  ============================================================
+
+The report covers ``clk`` only, so the tree of ``hclk`` is not checked. A latency line of another clock is held to the same limits if
+the report gains one. The fakeram views have no internal clock delay, so the
+macros' clock pins count with a delay of zero inside the macro, and the SRAM
+timing is an estimate. Hold buffers are recognized by the instance names that
+repair gives them.
+
+Running the checks
+------------------
+
+The checks read the last flow run and never start one. Their inputs can be
+changed on make's command line:
+
+========================  ================================  ================================
+variable                  default                           used by
+========================  ================================  ================================
+``SCAN_NETLIST``          ``build/flow/final.v``            ``check-scan``
+``SCAN_CHAINS``           ``build/flow/scan_chains.txt``    ``check-scan``
+``XPROP_RTL``             ``rtl/*.sv``                      ``check-xprop-rtl``
+``XPROP_NETLIST``         ``build/flow/final.v``            ``check-xprop-netlist``
+``TARGETS_STAGE``         ``final``                         ``check-targets``
+``TARGETS_REPORTS``       ``build/flow/reports``            ``check-targets``
+``SIM_THREADS``           4                                 both simulations
+========================  ================================  ================================
