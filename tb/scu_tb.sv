@@ -51,7 +51,9 @@ module scu_tb;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
 
-  localparam realtime SNAPSHOT_AGE = 80.0;
+  // A read may show counters this old: a refresh, plus a sof or a framing error that
+  // waits up to 64 cycles in the input buffer before the lane acts on it.
+  localparam realtime SNAPSHOT_AGE = 160.0;
   localparam int FOREVER = 32'h7FFF_FFFF;
 
   // clocks and resets
@@ -1483,19 +1485,10 @@ module scu_tb;
   endtask
 
   task automatic wait_reset_length();
-    int clk_edges;
-    int hclk_edges;
-    clk_edges = 0;
-    hclk_edges = 0;
-    while (clk_edges < 16 || hclk_edges < 8) begin
-      @(posedge clk or posedge hclk);
-      if (clk) begin
-        clk_edges++;
-      end
-      if (hclk) begin
-        hclk_edges++;
-      end
-    end
+    fork
+      repeat (16) @(posedge clk);
+      repeat (8) @(posedge hclk);
+    join
   endtask
 
   // the release comes just after an hclk edge, so an access queued before it is on the bus in the first cycle

@@ -1,0 +1,226 @@
+Seam cutter verification
+========================
+
+The seam cutter is verified at its ports by one self-checking testbench,
+``tb/scu_tb.sv`` (top module ``scu_tb``, the design instantiated as ``dut``
+with its default parameters). The testbench is written from the interface
+and plan documents and never looks inside the design. Expected labels come
+from the lane model, ``model/scu_model.py``, through one expected-results
+file per run in ``tests/cases/``.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (0.941 ns when absent) and
+``hclk`` at 1.876 ns. Every run starts with both resets asserted together for
+their minimum length (16 ``clk`` and 8 ``hclk`` rising edges), so a run
+started from random flip-flop contents also tests that length.
+
+Each lane has a pixel driver and a label monitor. The driver sends whole rows
+of the test scene of the plan document, computed in the testbench with the
+same formula as the model, either in every cycle or with random gaps. It
+follows a frame plan read from the expected-results file, which gives each
+frame's height and any framing error to inject, and it can be told to hold a
+frame until the sequence releases it or to abandon a frame. The monitor
+drives ``label_ready`` high, at random, or low for a given number of row
+times (a row time is 1,536 cycles).
+
+The register interface is driven by an AHB-Lite master through a small
+interconnect. The design is selected for addresses 0x0000 to 0x0FFF, a dummy
+slave with programmable wait states for 0x1000 to 0x1FFF, and a default slave
+that answers ERROR elsewhere. ``ahb_hready`` is the ready of the slave that
+owns the data phase, so the design sees wait states of other slaves. A
+background process reads counters and STATUS at random throughout most runs.
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` seeds the random gaps,
+stalls and reset times, none of which changes the expected labels. The last
+line printed is ``BENCH PASS`` or ``BENCH FAIL`` with the reason, and a
+label mismatch names the lane, frame, row, expected label and seen label.
+
+Expected results
+----------------
+
+``tests/cases/gen_cases.py`` writes ``tests/cases/NAME.hex`` for every run and
+the files are committed with it. A file holds the scene seed, the register
+values of each configuration the run commits, run parameters, the frame plan
+of each lane, and a tree of expected frames per lane. Run the generator again
+after any change to the model:
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_cases.py
+
+Where a frame's outcome depends on timing, its node in the tree has one child
+per possible outcome, and the monitor keeps every child that the labels seen
+so far agree with. Three cases use this:
+
+* A commit that may arrive just before or just after a ``sof`` gives two
+  children, one per configuration. Each child uses one configuration for the
+  whole frame, and a configuration never goes back to an older one, so a
+  frame that mixes settings or reverts matches nothing. The generator draws
+  configurations until the two children differ in their labels.
+* A disable, or the resend of the reset configuration after a fabric reset,
+  ends a frame at a row that is not known in advance. The frame has one
+  child for every number of complete rows, and the testbench keeps only
+  those between the rows complete at the ports when the disable was issued
+  and when the driver stopped.
+* A core reset discards labels in flight. Frames that a core reset may cut
+  are marked, and the tree moves past them when the reset is asserted.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - labels
+     - every label, with ``sof`` and ``eof``, equals the expected one
+   * - no label without a row
+     - labels sent never exceed the rows whose ``eol`` pair was taken
+   * - row limit
+     - rows taken (counted at their first pair) less labels sent never exceed 96
+   * - label stability
+     - once ``label_valid`` is high the label and its flags hold until taken
+   * - reset
+     - no pair and no label is taken from 4 ``clk`` edges after ``rst_n`` falls until 3 edges after it rises, and ``label_valid`` is low then
+   * - unknown values
+     - after the first reset no control output, label or read data is unknown
+   * - AHB responses
+     - OKAY with no wait state, ERROR in exactly two cycles, except while the register file is in reset
+   * - counter reads
+     - every value read is one that the counter held within the last 160 ns, or before a core reset, fabric reset or stopped clock in that window
+   * - STATUS
+     - CORE_RESET follows ``rst_n`` and SNAPSHOT_VALID rises after a fabric reset; bits 31:11 read as zero
+   * - counters at the end
+     - FRAMES, LABELS, STALLS and ERRORS of every lane equal the counts seen at the ports (STALLS within 3 after a core reset)
+   * - completion
+     - every lane reaches the last expected frame; a watchdog ends a run that stalls for 400,000 cycles or runs three times its expected length
+
+Runs
+----
+
+All runs use frames of 1 to 3 sub-cell rows, so the 36-row sub-cell and every
+rule of the flow control stay as at full height. The times are Verilator
+run times on the development machine with the build excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 44 8 6
+
+   * - run
+     - plusargs
+     - checks
+     - findings
+     - time
+   * - workload
+     - ``+test=workload``
+     - two back-to-back frames of 72 rows on every lane, a pair offered in every cycle and the blender always ready; every label within 65 row times of its row and the last 64 within two row times of the frame end; a ``sof`` waits at most 64 cycles; prints ``FIGURE pairs_per_cycle``
+     -
+     - 1.8 s
+   * - commit_frames
+     - ``+test=commit_frames +seed=2``
+     - seven back-to-back frames of 36 rows, every register but the height changed and committed at a random cycle of every frame, random valid gaps and random ``label_ready``; the box of the scene crosses sub-cell 0
+     - R9, R13
+     - 3.2 s
+   * - stalls
+     - ``+test=stalls +seed=3``
+     - one frame of 108 rows then two back-to-back frames of 72; lane 0 has ``label_ready`` low from row 64 for H - 60 row times in every frame, lane 1 for 40 and lane 2 for 150 row times, lane 3 random stalls; lanes 0 to 2 must stop exactly at 96 rows and resume
+     - R6, R7
+     - 3.7 s
+   * - framing
+     - ``+test=framing +seed=4``
+     - every kind of framing error: ``eol`` early (at row 70 of 72, and at column 0), column 1,535 without ``eol`` (in row 0 and in the last row), ``sof`` inside a frame (mid-row and at a row start), pairs after a frame end; the complete rows are flushed with ``eof``, the next frames have no previous frame, FRAMES and ERRORS read back
+     - S1
+     - 1.9 s
+   * - enable
+     - ``+test=enable +seed=5``
+     - lane 0 disabled mid-frame while two commits change the weights of the other lanes; lane 1 disabled at its ``sof`` while its last frame flushes; lane 2 disabled during the flush of a complete frame; lane 3 disabled mid-frame with ``label_ready`` low and enabled again during its flush; then all counters read with ``rst_n`` held low and with ``clk`` stopped, each with no wait state and the last snapshot
+     - R1, S2
+     - 1.8 s
+   * - core_reset
+     - ``+test=core_reset +seed=6``
+     - ``rst_n`` alone at minimum length at each of 12 ``clk`` cycles after a commit, then three times in mid-traffic at a random time, 1 and 4 ``hclk`` after a commit and once after writes that were never committed; a pair and an AHB read in the first cycle after each; the next frames show the committed configuration
+     - R2
+     - 3.1 s
+   * - fabric_reset
+     - ``+test=fabric_reset +seed=7``
+     - ``hrst_n`` alone at each of 8 ``hclk`` cycles after a commit, then in mid-traffic, where the lanes must flush and stop; an address phase taken through the dummy slave's ``hready`` during the reset is held and carried out; both resets together in mid-traffic; registers return to their reset values
+     - R2, S4
+     - 2.3 s
+   * - commit
+     - ``+test=commit +seed=8``
+     - several registers written then COMMIT, with the ``sof`` of the four lanes at 0 to 11 ``clk`` cycles after the commit over three frames; a second COMMIT while the first crosses; STATUS.SENDING, and STATUS.APPLIED against the first frame that uses each commit
+     - R8, S3
+     - 2.1 s
+   * - registers
+     - ``+test=registers +seed=9``
+     - reset values, read-back in the cycle after a write, unlisted bits, ERROR for every other size, unaligned and unmapped addresses and frame heights 0, 121 and 127, writes to read-only registers, IDLE, BUSY and SEQ transfers; a frame that shows uncommitted writes unused
+     -
+     - 0.3 s
+   * - previous_frame
+     - ``+test=previous_frame +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
+     - eight frames, ``rst_n``, three frames, then a frame of another height; all memories and flip-flops start from random values
+     - R3, S5
+     - 4.5 s
+
+The runs take about 25 s together. The frame-end configuration switch of
+R9 matters for the labels of 3 to 16 frames of commit_frames for each of
+the thresholds, counts and seam weights, as the generator reports. A stale
+sub-cell 0 at the next ``sof`` (R13) changes the labels of one frame, and
+stale sub-cells 0 to 3 of five.
+
+Adaptations
+-----------
+
+The design review asks for some cases at sizes that would not fit the run
+time. These were reduced where the behaviour checked is the same:
+
+* R6 asks for 1, 2 and 7 sub-cell rows. Frames of 1 sub-cell row are in
+  commit_frames, commit and previous_frame, frames of 2 and 3 in stalls.
+  A frame of 3 sub-cell rows (108 rows) already exceeds the 96-row limit.
+* R7 asks for stalls of 40 and 300 row times at full height. The stalls run
+  uses 40 and 150 row times from row 64 of a 108-row frame, where the lane
+  reaches the 96-row limit after 31 row times in both cases.
+* R1 asks for every lane to be disabled mid-frame, at ``sof`` and during the
+  flush. The lanes are identical, so each case is run on one lane.
+* R2 asks for every ``clk`` and ``hclk`` phase across each handshake. The
+  configuration transfer is swept cycle by cycle with the lanes idle, and
+  four resets land in mid-traffic. The counter snapshot handshake runs
+  without pause, so its phase at each reset is random.
+* S1 describes a framing error after 2,000 rows. The framing run breaks a
+  frame at row 70, after labels have left mid-frame, which exercises the same
+  flush and row count.
+
+Readings of the specification
+-----------------------------
+
+* ``rows taken`` in the flow control rules is counted at the port, where a
+  pair is taken. The row limit is therefore checked on pairs taken at the
+  port, not on pairs taken out of the input buffer.
+* Pairs offered after a framing error and before the next ``sof`` would be a
+  second error or not depending on the reading. The driver always follows a
+  broken frame directly with the next ``sof``, and pairs after a frame end
+  are only sent after a complete frame.
+* A framing error of the kind "pairs after a frame end" clears the
+  previous-frame flag like the others.
+* After a disable the driver stops offering pairs and starts the next frame
+  with its ``sof`` once the lane is enabled again.
+* An enable that arrives while a flush is held by the blender sets
+  STATUS.ACTIVE at once. The testbench reads ACTIVE only when no flush is
+  pending.
+* STATUS.APPLIED may lag the ``sof`` at the port by up to 64 cycles in the
+  input buffer plus the snapshot refresh.
+
+Not covered
+-----------
+
+* Seam position counts of 32 and 64, because runs may not override
+  parameters. The model covers them.
+* Full-height frames, label latency at full height and the 8K120 load.
+* Scan shift and ``scan_en``, which have their own simulation.
+* Counter wrap at 32 bits.
+* Long ``clk`` stops with traffic in flight, and resets shorter than the
+  minimum.
