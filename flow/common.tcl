@@ -2,7 +2,8 @@ set flow_root [file dirname [file normalize [info script]]]
 source $flow_root/settings/platform.tcl
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "build/synth/scu.sdc"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/scu_func.sdc"}]
+set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/scu_shift.sdc"}]
 file mkdir $flow_dir/reports
 
 proc load_libraries {corner_list} {
@@ -73,6 +74,20 @@ proc extract_wires {name corner_list} {
 proc reread_sdc {{sdc ""}} {
   read_flow_sdc $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Hold in scan shift, where both clock ports carry the shift clock and
+# scan_en is timed against both, is repaired in that mode's constraints. Both
+# modes' files hold the same exceptions, and shift drops the functional
+# case analysis on scan_en. The functional constraints are then read again and
+# setup repaired in them.
+proc repair_shift_hold {margin} {
+  global shift_sdc
+  unset_case_analysis [get_ports scan_en]
+  reread_sdc $shift_sdc
+  repair_timing -hold -hold_margin $margin
+  reread_sdc
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 
 proc write_stage {stage} {

@@ -157,8 +157,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 reread_sdc
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $shift_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_shift_hold $shift_hold_margin
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again.

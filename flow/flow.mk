@@ -1,23 +1,25 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/scu.v
-FLOW_SDC ?= build/synth/scu.sdc
-FLOW_FUNC_SDC ?= constraints/scu_func.sdc
+FLOW_SDC ?= constraints/scu_func.sdc
+FLOW_SHIFT_SDC ?= constraints/scu_shift.sdc
 FLOW_THREADS ?= 8
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
 
 include tools/pnr.mk
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
+  FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
 .PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
 # stage's sum file is rewritten only when the checksums of its inputs differ.
-# Every stage reads the constraints.
+# Every stage reads the constraints of both modes. The flow times the
+# functional mode as sign-off does, with scan_en held low, and repairs hold
+# in scan shift as well.
 define flow_stage
-$(FLOW_DIR)/$(1).sum: $(2) flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/$(1).sum: $(2) flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -63,7 +65,7 @@ doc/layout.png: $(FLOW_DIR)/final.odb flow/image.tcl
 
 # timing of a stage in the functional mode, as sign-off reads it
 # one corner a session, slow then fast
-$(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_FUNC_SDC)
+$(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_SDC)
 	@mkdir -p $(@D)
 	@for corner in slow fast; do \
 	  $(FLOW_ENV) REPORT_STAGE=$* REPORT_CORNER=$$corner $(PNR) -log $(FLOW_DIR)/reports/$*.$$corner.log \

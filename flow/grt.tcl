@@ -11,7 +11,7 @@ global_route -verbose -congestion_report_file $flow_dir/reports/grt.congestion.r
 
 estimate_parasitics -global_routing
 reread_sdc
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -6,8 +6,11 @@ read_stage scan slow
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# every switching port meets a buffer of its own
+buffer_ports
+
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 detailed_placement
 optimize_mirroring

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Timing of a saved stage in the functional mode as sign-off reads it, with
-# scan_en held low, at one corner a session.
+# Timing of a saved stage in the functional mode, or in the mode of
+# REPORT_SDC, at one corner a session.
 set stage $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 set ::clock_tree_built [expr {$stage in {cts grt route final eco}}]
-read_stage $stage $corner $::env(FLOW_FUNC_SDC)
+set report_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : $flow_sdc}]
+read_stage $stage $corner $report_sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -17,7 +18,7 @@ if {$stage in {route final eco}} {
   estimate_parasitics -placement
 }
 if {$::clock_tree_built} {
-  reread_sdc $::env(FLOW_FUNC_SDC)
+  reread_sdc $report_sdc
 }
 
 set summary [open $flow_dir/reports/$stage.$corner.summary.rpt w]

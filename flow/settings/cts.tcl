@@ -13,3 +13,4 @@ set clock_branch_span 80
 set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_offset 3.0
 set hold_margin 10
+set shift_hold_margin 10

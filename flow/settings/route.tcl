@@ -7,6 +7,7 @@ set route_least_slack -20
 
 # post-route repair (ps)
 set eco_hold_margin 5
+set shift_hold_margin 10
 
 # filling, in each threshold flavour so every implant row is closed
 set fill_cells {}
