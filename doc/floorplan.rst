@@ -176,10 +176,11 @@ per chain (number, clock, length, ports), then its cells from ``scan_in`` to
 ``scan_out``.
 
 ``scan_en`` drives the SE pins through a tree of its own: groups of at most
-24 pins get a BUFx4f at their centre, and the buffers are grouped the same
-way (BUFx8, BUFx12f) until the port's net has few loads left. The tree is
-kept as built, because repair would otherwise merge it into the functional
-loads of ``scan_en``.
+24 pins get a BUFx4f at their centre, the buffers are grouped the same way
+(BUFx8, BUFx12f), and one BUFx16f root next to the ``scan_en`` pin drives the
+top level, so that the port's own net stays short. The tree is kept as
+built, because repair would otherwise merge it into the functional loads of
+``scan_en``.
 
 Clock tree
 ----------
@@ -204,20 +205,25 @@ and skew its flip-flops.
 
 Clock wires are estimated at the resistance of M5 before routing, since the
 platform's default (51 ohm/um) is far above the layers the tree is routed
-on. After the tree the constraints are read again with the tree built, and
-setup and hold are repaired at the slow and the fast corner. The fakeram
-views ask for 50 ps of hold at every pin, so most hold buffers stand in front
-of the SRAM inputs.
+on. After the tree the constraints are read again with the tree built and
+the parasitics in, because the port delays count from the mean clock
+arrival that they find. Setup and hold are repaired at the slow and the fast
+corner in the functional mode, and hold again in the scan shift mode, where
+both clock ports carry the shift clock and ``scan_en`` is timed against
+both. The fakeram views ask for 50 ps of hold at every pin, so most hold
+buffers stand in front of the SRAM inputs.
 
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with the global
-routing capacity reduced by a quarter on every layer. Detailed routing
+Every switching port gets a buffer of its own after the first timing-driven
+placement, and repair may not take buffers out later. Signals are routed on
+M2 to M7 and clocks on M4 to M7, with the global routing capacity reduced by
+a quarter on every layer. Detailed routing
 starts only when the global routes have no overflow and the setup slack is
 no worse than -20 ps. The ECO stage extracts the routed design, repairs the
-remaining hold and setup misses at both corners, and routes the nets of new
-and moved cells again. The rows are then filled with filler and decap cells
+remaining hold and setup misses at both corners and in both modes, and
+routes the nets of new and moved cells again. The rows are then filled with filler and decap cells
 of every threshold flavour, and the GDS is streamed from the final DEF with
 the platform's layer map, each standard cell kept as an instance of the
 library's layout. The fakeram macros have no layout and stay empty cells.
