@@ -9,7 +9,6 @@ module scu_tb;
   localparam int ROW_LIMIT = 96;
   localparam int CASE_WORDS = 1 << 16;
   localparam int MAX_NODES = 512;
-  localparam int MAX_CANDIDATES = 256;
   localparam int MAX_FRAMES = 64;
   localparam int RESULT_SLOTS = 1024;
   localparam int RING = 4096;
@@ -44,7 +43,6 @@ module scu_tb;
   localparam logic [11:0] COUNTER_BASE = 12'h100;
 
   localparam logic [31:0] DUMMY_BASE = 32'h0000_1000;
-  localparam logic [31:0] UNMAPPED_BASE = 32'h0000_2000;
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
@@ -55,6 +53,10 @@ module scu_tb;
   // waits up to 64 cycles in the input buffer before the lane acts on it.
   localparam realtime SNAPSHOT_AGE = 160.0;
   localparam int FOREVER = 32'h7FFF_FFFF;
+
+  // Inputs change 50 ps after the clock edge, so that flip-flops behind the lane clock
+  // gates can never take a value driven at the same edge.
+  localparam realtime HOLD = 0.050;
 
   // clocks and resets
   real clk_period;
@@ -90,8 +92,8 @@ module scu_tb;
   logic [LANES-1:0] pix_valid = '0;
   logic [LANES-1:0] pix_sof = '0;
   logic [LANES-1:0] pix_eol = '0;
-  logic [19:0] pix_a [LANES];
-  logic [19:0] pix_b [LANES];
+  logic [LANES-1:0][19:0] pix_a = '0;
+  logic [LANES-1:0][19:0] pix_b = '0;
   wire [LANES-1:0] pix_ready;
   wire [LANES-1:0] label_valid;
   wire [LANES-1:0] label_sof;
@@ -110,13 +112,6 @@ module scu_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
   wire [15:0] scan_out;
-
-  initial begin
-    for (int k = 0; k < LANES; k++) begin
-      pix_a[k] = '0;
-      pix_b[k] = '0;
-    end
-  end
 
   scu dut (
     .clk          (clk),
@@ -469,7 +464,6 @@ module scu_tb;
     int row;
     int col;
     int height;
-    int error;
     frame = drive_frame[lane];
     row = drive_row[lane];
     col = drive_col[lane];
@@ -493,7 +487,6 @@ module scu_tb;
     end
 
     height = frame_height(lane, frame);
-    error = plan_field(lane, frame, 1);
     if (offered_sof_error[lane]) begin
       counter_model[4 * lane + 3]++;
     end
@@ -843,6 +836,12 @@ module scu_tb;
     logic [19:0] word_b;
     logic [7:0] seen;
     bit ready;
+    logic [LANES-1:0] next_valid;
+    logic [LANES-1:0] next_sof;
+    logic [LANES-1:0] next_eol;
+    logic [LANES-1:0][19:0] next_a;
+    logic [LANES-1:0][19:0] next_b;
+    logic [LANES-1:0] next_ready;
 
     cycle++;
     if (!rst_n) begin
@@ -881,11 +880,11 @@ module scu_tb;
         abort_request[k] = 1'b0;
       end
       offer(k, valid, sof, eol, word_a, word_b);
-      pix_valid[k] <= valid;
-      pix_sof[k] <= sof;
-      pix_eol[k] <= eol;
-      pix_a[k] <= word_a;
-      pix_b[k] <= word_b;
+      next_valid[k] = valid;
+      next_sof[k] = sof;
+      next_eol[k] = eol;
+      next_a[k] = word_a;
+      next_b[k] = word_b;
 
       // label port
       if (ports_checked && ($isunknown(label_valid[k])
@@ -933,8 +932,14 @@ module scu_tb;
       end else begin
         ready = 1'b1;
       end
-      label_ready[k] <= ready;
+      next_ready[k] = ready;
     end
+    pix_valid <= #HOLD next_valid;
+    pix_sof <= #HOLD next_sof;
+    pix_eol <= #HOLD next_eol;
+    pix_a <= #HOLD next_a;
+    pix_b <= #HOLD next_b;
+    label_ready <= #HOLD next_ready;
 
     if (cycle % 16 == 0) begin
       ring_push();
@@ -1082,12 +1087,12 @@ module scu_tb;
       data_error_first = 1'b0;
       data_start = $realtime;
       if (address_valid) begin
-        bus_write_data <= address_command.write ? address_command.data : 32'hDEAD_BEEF;
-        owner <= decode(address_command.address);
-        dummy_left <= dummy_wait;
-        default_state <= 1;
+        bus_write_data <= #HOLD address_command.write ? address_command.data : 32'hDEAD_BEEF;
+        owner <= #HOLD decode(address_command.address);
+        dummy_left <= #HOLD dummy_wait;
+        default_state <= #HOLD 1;
       end else begin
-        owner <= OWNER_NONE;
+        owner <= #HOLD OWNER_NONE;
       end
 
       address_valid = 1'b0;
@@ -1096,10 +1101,10 @@ module scu_tb;
         slot = next.id % RESULT_SLOTS;
         result_started[slot] = 1'b1;
         result_time[slot] = $realtime;
-        bus_address <= next.address;
-        bus_transfer <= next.transfer;
-        bus_write <= next.write;
-        bus_size <= next.size;
+        bus_address <= #HOLD next.address;
+        bus_transfer <= #HOLD next.transfer;
+        bus_write <= #HOLD next.write;
+        bus_size <= #HOLD next.size;
         if (next.transfer[1]) begin
           address_valid = 1'b1;
           address_command = next;
@@ -1109,16 +1114,16 @@ module scu_tb;
           result_waits[slot] = 0;
         end
       end else begin
-        bus_transfer <= IDLE;
+        bus_transfer <= #HOLD IDLE;
       end
     end else if (data_valid) begin
       data_waits++;
       data_error_first = bus_response;
       if (owner == OWNER_DUMMY && dummy_left > 0) begin
-        dummy_left <= dummy_left - 1;
+        dummy_left <= #HOLD dummy_left - 1;
       end
       if (owner == OWNER_DEFAULT) begin
-        default_state <= 2;
+        default_state <= #HOLD 2;
       end
     end
   end
