@@ -54,9 +54,6 @@ module scu_tb;
   localparam realtime SNAPSHOT_AGE = 160.0;
   localparam int FOREVER = 32'h7FFF_FFFF;
 
-  // Inputs change 50 ps after the clock edge, so that flip-flops behind the lane clock
-  // gates can never take a value driven at the same edge.
-  localparam realtime HOLD = 0.050;
 
   // clocks and resets
   real clk_period;
@@ -827,6 +824,23 @@ module scu_tb;
 
   // core clock processes
   bit ports_checked = 1'b0;
+  logic [LANES-1:0] next_valid = '0;
+  logic [LANES-1:0] next_sof = '0;
+  logic [LANES-1:0] next_eol = '0;
+  logic [LANES-1:0][19:0] next_a = '0;
+  logic [LANES-1:0][19:0] next_b = '0;
+  logic [LANES-1:0] next_ready = '0;
+
+  // Inputs are decided at the rising edge and driven at the falling one, so that
+  // flip-flops behind the lane clock gates never take a value driven at their own edge.
+  always @(negedge clk) begin
+    pix_valid <= next_valid;
+    pix_sof <= next_sof;
+    pix_eol <= next_eol;
+    pix_a <= next_a;
+    pix_b <= next_b;
+    label_ready <= next_ready;
+  end
 
   always @(posedge clk) begin
     bit valid;
@@ -836,12 +850,6 @@ module scu_tb;
     logic [19:0] word_b;
     logic [7:0] seen;
     bit ready;
-    logic [LANES-1:0] next_valid;
-    logic [LANES-1:0] next_sof;
-    logic [LANES-1:0] next_eol;
-    logic [LANES-1:0][19:0] next_a;
-    logic [LANES-1:0][19:0] next_b;
-    logic [LANES-1:0] next_ready;
 
     cycle++;
     if (!rst_n) begin
@@ -934,12 +942,6 @@ module scu_tb;
       end
       next_ready[k] = ready;
     end
-    pix_valid <= #HOLD next_valid;
-    pix_sof <= #HOLD next_sof;
-    pix_eol <= #HOLD next_eol;
-    pix_a <= #HOLD next_a;
-    pix_b <= #HOLD next_b;
-    label_ready <= #HOLD next_ready;
 
     if (cycle % 16 == 0) begin
       ring_push();
@@ -1012,6 +1014,26 @@ module scu_tb;
   int default_state = 0;
   realtime fabric_reset_end = 0.0;
 
+  logic [31:0] bus_address_next = '0;
+  logic [1:0] bus_transfer_next = IDLE;
+  logic bus_write_next = 1'b0;
+  logic [2:0] bus_size_next = 3'b010;
+  logic [31:0] bus_write_data_next = '0;
+  int owner_next = OWNER_NONE;
+  int dummy_left_next = 0;
+  int default_state_next = 0;
+
+  always @(negedge hclk) begin
+    bus_address <= bus_address_next;
+    bus_transfer <= bus_transfer_next;
+    bus_write <= bus_write_next;
+    bus_size <= bus_size_next;
+    bus_write_data <= bus_write_data_next;
+    owner <= owner_next;
+    dummy_left <= dummy_left_next;
+    default_state <= default_state_next;
+  end
+
   function automatic int decode(input logic [31:0] address);
     if (address[31:12] == 20'h00000) begin
       return OWNER_DESIGN;
@@ -1059,8 +1081,7 @@ module scu_tb;
     return !hrst_n || fabric_reset_end >= start;
   endfunction
 
-  // owner, dummy_left and default_state move with nonblocking assignments so that
-  // the design samples ahb_hready of the cycle that ends at the edge
+  // the bus and the slaves' readiness are decided at the rising edge and driven at the falling one
   always @(posedge hclk) begin
     command_t next;
     int slot;
@@ -1087,12 +1108,12 @@ module scu_tb;
       data_error_first = 1'b0;
       data_start = $realtime;
       if (address_valid) begin
-        bus_write_data <= #HOLD address_command.write ? address_command.data : 32'hDEAD_BEEF;
-        owner <= #HOLD decode(address_command.address);
-        dummy_left <= #HOLD dummy_wait;
-        default_state <= #HOLD 1;
+        bus_write_data_next = address_command.write ? address_command.data : 32'hDEAD_BEEF;
+        owner_next = decode(address_command.address);
+        dummy_left_next = dummy_wait;
+        default_state_next = 1;
       end else begin
-        owner <= #HOLD OWNER_NONE;
+        owner_next = OWNER_NONE;
       end
 
       address_valid = 1'b0;
@@ -1101,10 +1122,10 @@ module scu_tb;
         slot = next.id % RESULT_SLOTS;
         result_started[slot] = 1'b1;
         result_time[slot] = $realtime;
-        bus_address <= #HOLD next.address;
-        bus_transfer <= #HOLD next.transfer;
-        bus_write <= #HOLD next.write;
-        bus_size <= #HOLD next.size;
+        bus_address_next = next.address;
+        bus_transfer_next = next.transfer;
+        bus_write_next = next.write;
+        bus_size_next = next.size;
         if (next.transfer[1]) begin
           address_valid = 1'b1;
           address_command = next;
@@ -1114,16 +1135,16 @@ module scu_tb;
           result_waits[slot] = 0;
         end
       end else begin
-        bus_transfer <= #HOLD IDLE;
+        bus_transfer_next = IDLE;
       end
     end else if (data_valid) begin
       data_waits++;
       data_error_first = bus_response;
       if (owner == OWNER_DUMMY && dummy_left > 0) begin
-        dummy_left <= #HOLD dummy_left - 1;
+        dummy_left_next = dummy_left - 1;
       end
       if (owner == OWNER_DEFAULT) begin
-        default_state <= #HOLD 2;
+        default_state_next = 2;
       end
     end
   end
@@ -1437,6 +1458,9 @@ module scu_tb;
   // resets at their minimum length: 16 clk and 8 hclk edges
   task automatic core_reset_begin();
     @(negedge clk);
+    #0.010;
+    next_valid = '0;
+    next_ready = '0;
     pix_valid = '0;
     label_ready = '0;
     core_reset_seen = 1'b1;
