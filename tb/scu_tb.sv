@@ -860,7 +860,13 @@ module scu_tb;
       core_rise_edges++;
     end
 
-    for (int k = 0; k < LANES; k++) begin
+    // nothing at the ports is judged before the first reset has acted
+    for (int k = 0; k < LANES && !ports_checked; k++) begin
+      next_valid[k] = 1'b0;
+      next_ready[k] = 1'b0;
+    end
+
+    for (int k = 0; k < LANES && ports_checked; k++) begin
       // pixel port
       if (ports_checked && $isunknown(pix_ready[k])) begin
         fail($sformatf("lane %0d: pix_ready unknown", k));
@@ -1150,6 +1156,9 @@ module scu_tb;
   end
 
   // every transfer to the design: response shape, counter values and status
+  // The snapshot has no reset, so counter values are judged only once STATUS has
+  // shown a refresh after power-up.
+  bit snapshot_trusted = 1'b0;
   int commit_count = 0;
   int commit_id [64];
   int commit_config [64];
@@ -1181,7 +1190,7 @@ module scu_tb;
     if ($isunknown(data)) begin
       fail($sformatf("read of 0x%03h returned unknown bits", address));
     end
-    if (address >= COUNTER_BASE && address < COUNTER_BASE + 12'h040) begin
+    if (address >= COUNTER_BASE && address < COUNTER_BASE + 12'h040 && snapshot_trusted) begin
       index = (address - COUNTER_BASE) / 4;
       if (!counter_held(index, data)) begin
         fail($sformatf("lane %0d counter %0d read %0d, a value it never held (now %0d)", index / 4, index % 4,
@@ -1207,6 +1216,9 @@ module scu_tb;
   task automatic status_check(input logic [31:0] data);
     realtime settle;
     settle = 6 * 1.876;
+    if (data[10] && hrst_n && ports_checked) begin
+      snapshot_trusted = 1'b1;
+    end
     if (!rst_n && $realtime - core_reset_fall_time > settle && !data[8]) begin
       fail("STATUS.CORE_RESET low while rst_n is held low");
     end
@@ -2068,15 +2080,15 @@ module scu_tb;
     unmapped = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h140, 12'h144, 12'h200, 12'h800, 12'hFFC};
     sized = '{ENABLE, FRAME_HEIGHT, COST_WEIGHTS, COUNTER_BASE + 12'h004};
 
-    // reset values
+    // reset values, the counters once the snapshot has been refreshed
     expect_reset_values("reset value");
-    for (int index = 0; index < COUNTERS; index++) begin
-      reg_expect(COUNTER_BASE + 12'(4 * index), 32'h0, "counter reset value");
-    end
     wait_hclk(100);
     reg_read(STATUS, status);
     if (status[7:4] != 0 || status[8] || !status[10] || status[9]) begin
       fail($sformatf("STATUS after reset reads 0x%08h", status));
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      reg_expect(COUNTER_BASE + 12'(4 * index), 32'h0, "counter reset value");
     end
 
     // each value read back in the cycle after its write
