@@ -14,7 +14,11 @@ Testbench
 ``clk`` runs at the period given by ``+period_ns`` (0.941 ns when absent) and
 ``hclk`` at 1.876 ns. Every run starts with both resets asserted together for
 their minimum length (16 ``clk`` and 8 ``hclk`` rising edges), so a run
-started from random flip-flop contents also tests that length.
+started from random flip-flop contents also tests that length. Nothing at the
+ports is judged before that reset has acted, and counter values only after
+STATUS has shown a snapshot refresh, because the snapshot has no reset.
+Inputs are decided at the rising edge of their clock and driven at the
+falling edge, clear of the lane clock gates.
 
 Each lane has a pixel driver and a label monitor. The driver sends whole rows
 of the test scene of the plan document, computed in the testbench with the
@@ -104,7 +108,8 @@ Runs
 
 All runs use frames of 1 to 3 sub-cell rows, so the 36-row sub-cell and every
 rule of the flow control stay as at full height. The times are Verilator
-run times on the development machine with the build excluded.
+run times with the build excluded, measured on a shared machine, where they
+vary by up to a third with its load.
 
 .. list-table::
    :header-rows: 1
