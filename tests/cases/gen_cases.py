@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Write the expected-results files of the testbench runs from the lane model.
-
-Each run of tb/scu_tb.sv reads tests/cases/NAME.hex with $readmemh. The file
-holds the scene seed, the configurations that the run commits, run
-parameters, the frame plan of every lane and a tree of expected frames per
-lane. A frame whose outcome depends on timing (a commit near a sof, a disable
-or reset at a random cycle) has one node per possible outcome, and the
-testbench keeps every node that the labels seen so far agree with.
-
-Usage: python3 tests/cases/gen_cases.py [--only NAME ...]
-"""
+"""Expected results of the testbench runs, one $readmemh file per run, from the lane model."""
 
 import argparse
 import copy
@@ -90,7 +80,7 @@ FRAME_END_FIELDS = ["mean_threshold", "spread_threshold", "motion_set", "motion_
 
 
 def frame_end_sensitivity(case, lanes_frames):
-    """Count, per field, the frames whose end would change the labels if it took the next frame's value."""
+    # frames whose labels change if the frame's end took the next frame's value of a field
     counts = {field: 0 for field in FRAME_END_FIELDS}
     for lane, indices in enumerate(lanes_frames):
         lane_model = model.LaneModel()
@@ -114,7 +104,7 @@ def frame_end_sensitivity(case, lanes_frames):
 
 
 def stale_start_sensitivity(case, indices, subcells):
-    """Count the frames whose labels change if the next frame read these sub-cells before their finalization."""
+    # frames whose labels change if the next frame read these sub-cells before their finalization
     hits = 0
     for lane in range(LANES):
         lane_model = model.LaneModel()
@@ -237,7 +227,7 @@ class Head:
 
 
 class Tree:
-    """Expected frames of one lane; several heads while an outcome is open."""
+    # expected frames of one lane, with one head per outcome still open
 
     def __init__(self, case, lane):
         self.case = case
