@@ -632,6 +632,8 @@ module scu_tb;
   bit check_latency = 1'b0;
 
   // expected label tree walk
+  // A candidate is a node of the tree and the position of its next label. Once all
+  // its labels are seen it brings in its children, so one label can open the next frame.
   typedef struct packed {
     int node;
     int position;
@@ -1155,10 +1157,11 @@ module scu_tb;
     end
   end
 
-  // every transfer to the design: response shape, counter values and status
   // The snapshot has no reset, so counter values are judged only once STATUS has
   // shown a refresh after power-up.
   bit snapshot_trusted = 1'b0;
+
+  // every transfer to the design: response shape, counter values and status
   int commit_count = 0;
   int commit_id [64];
   int commit_config [64];
@@ -1532,7 +1535,8 @@ module scu_tb;
     join
   endtask
 
-  // the release comes just after an hclk edge, so an access queued before it is on the bus in the first cycle
+  // The release comes just after an hclk edge, so an access queued before it is on the
+  // bus in the first cycle after the reset.
   task automatic core_reset_pulse(input logic [11:0] first_read);
     int id;
     core_reset_begin();
