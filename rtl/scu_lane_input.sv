@@ -245,6 +245,8 @@ module scu_lane_input (
   // a frame end, and no row can start again within two cycles of either. The units are
   // idle for a sof when they were idle with an empty stream in the cycle before, since
   // nothing can reach them in between.
+  // The port takes the first pair of a row into the buffer before the head counts that row,
+  // so the head stops one row short of the limit to keep the count at the port within it.
   assign frames_earlier = frames_started - frames_done - {2'b0, in_frame};
   assign row_waiting = row_open ? row + 13'd1 : row;
 
@@ -264,7 +266,7 @@ module scu_lane_input (
       row_counted <= row_begin;
       row_dropped <= abandon & row_open;
       rows_outstanding <= rows_outstanding + {6'd0, row_counted} - {6'd0, label_sent} - {6'd0, row_dropped};
-      limit_ok <= rows_outstanding < 7'(scu_pkg::ROW_LIMIT);
+      limit_ok <= rows_outstanding < 7'(scu_pkg::ROW_LIMIT - 1);
       order_ok <= frames_earlier == 3'd0 || (frames_earlier == 3'd1 && rows_written > row_waiting);
       idle_before <= units_idle & ~pair_valid & ~pair_end;
     end
