@@ -2,7 +2,7 @@ set flow_root [file dirname [file normalize [info script]]]
 source $flow_root/settings/platform.tcl
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/scu_func.sdc"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "build/synth/scu.sdc"}]
 set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/scu_shift.sdc"}]
 file mkdir $flow_dir/reports
 

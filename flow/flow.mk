@@ -1,6 +1,6 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/scu.v
-FLOW_SDC ?= constraints/scu_func.sdc
+FLOW_SDC ?= build/synth/scu.sdc
 FLOW_SHIFT_SDC ?= constraints/scu_shift.sdc
 FLOW_THREADS ?= 8
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
