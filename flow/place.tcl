@@ -17,4 +17,5 @@ optimize_mirroring
 check_placement -verbose
 
 report_cell_mix place
+write_verilog -remove_cells $tap_cell $flow_dir/place.v
 write_stage place
