@@ -108,8 +108,8 @@ Runs
 
 All runs use frames of 1 to 3 sub-cell rows, so the 36-row sub-cell and every
 rule of the flow control stay as at full height. The times are Verilator
-run times with the build excluded, measured on a shared machine, where they
-vary by up to a third with its load.
+run times of the sign-off build, without the build, on a shared machine
+where they vary by up to a third with its load.
 
 .. list-table::
    :header-rows: 1
@@ -124,42 +124,42 @@ vary by up to a third with its load.
      - ``+test=workload``
      - two back-to-back frames of 72 rows on every lane, a pair offered in every cycle and the blender always ready; every label within 65 row times of its row and the last 64 within two row times of the frame end; a ``sof`` waits at most 64 cycles; prints ``FIGURE pairs_per_cycle``
      -
-     - 1.8 s
+     - 1.0 s
    * - commit_frames
      - ``+test=commit_frames +seed=2``
      - seven back-to-back frames of 36 rows, every register but the height changed and committed at a random cycle of every frame, random valid gaps and random ``label_ready``; the box of the scene crosses sub-cell 0
      - R9, R13
-     - 3.2 s
+     - 2.3 s
    * - stalls
      - ``+test=stalls +seed=3``
      - one frame of 108 rows then two back-to-back frames of 72; lane 0 has ``label_ready`` low from row 64 for H - 60 row times in every frame, lane 1 for 40 and lane 2 for 150 row times, lane 3 random stalls; lanes 0 to 2 must stop exactly at 96 rows and resume
      - R6, R7
-     - 3.7 s
+     - 2.7 s
    * - framing
      - ``+test=framing +seed=4``
      - every kind of framing error: ``eol`` early (at row 70 of 72, and at column 0), column 1,535 without ``eol`` (in row 0 and in the last row), ``sof`` inside a frame (mid-row and at a row start), pairs after a frame end; the complete rows are flushed with ``eof``, the next frames have no previous frame, FRAMES and ERRORS read back
      - S1
-     - 1.9 s
+     - 1.6 s
    * - enable
      - ``+test=enable +seed=5``
      - lane 0 disabled mid-frame while two commits change the weights of the other lanes; lane 1 disabled at its ``sof`` while its last frame flushes; lane 2 disabled during the flush of a complete frame; lane 3 disabled mid-frame with ``label_ready`` low and enabled again during its flush; then all counters read with ``rst_n`` held low and with ``clk`` stopped, each with no wait state and the last snapshot
      - R1, S2
-     - 1.8 s
+     - 1.6 s
    * - core_reset
      - ``+test=core_reset +seed=6``
      - ``rst_n`` alone at minimum length at each of 12 ``clk`` cycles after a commit, then three times in mid-traffic at a random time, 1 and 4 ``hclk`` after a commit and once after writes that were never committed; a pair and an AHB read in the first cycle after each; the next frames show the committed configuration
      - R2
-     - 3.1 s
+     - 2.5 s
    * - fabric_reset
      - ``+test=fabric_reset +seed=7``
      - ``hrst_n`` alone at each of 8 ``hclk`` cycles after a commit, then in mid-traffic, where the lanes must flush and stop; an address phase taken through the dummy slave's ``hready`` during the reset is held and carried out; both resets together in mid-traffic; registers return to their reset values
      - R2, S4
-     - 2.3 s
+     - 1.8 s
    * - commit
      - ``+test=commit +seed=8``
      - several registers written then COMMIT, with the ``sof`` of the four lanes at 0 to 11 ``clk`` cycles after the commit over three frames; a second COMMIT while the first crosses; STATUS.SENDING, and STATUS.APPLIED against the first frame that uses each commit
      - R8, S3
-     - 2.1 s
+     - 1.9 s
    * - registers
      - ``+test=registers +seed=9``
      - reset values, read-back in the cycle after a write, unlisted bits, ERROR for every other size, unaligned and unmapped addresses and frame heights 0, 121 and 127, writes to read-only registers, IDLE, BUSY and SEQ transfers; a frame that shows uncommitted writes unused
@@ -169,9 +169,9 @@ vary by up to a third with its load.
      - ``+test=previous_frame +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
      - eight frames, ``rst_n``, three frames, then a frame of another height; all memories and flip-flops start from random values
      - R3, S5
-     - 4.5 s
+     - 3.7 s
 
-The runs take about 25 s together. The frame-end configuration switch of
+The runs take about 20 s together. The frame-end configuration switch of
 R9 matters for the labels of 3 to 16 frames of commit_frames for each of
 the thresholds, counts and seam weights, as the generator reports. A stale
 sub-cell 0 at the next ``sof`` (R13) changes the labels of one frame, and
