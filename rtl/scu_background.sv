@@ -634,8 +634,17 @@ module scu_background (
 
   assign idle = ~valid1 & ~valid2 & ~close_busy & ~fetch_busy;
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Segments are at least 96 cycles apart, so these two state the engine's budget.
-  assert property (@(posedge clk) disable iff (rst) !(close_start && close_busy));
-  assert property (@(posedge clk) disable iff (rst) !(segment_start && fetch_busy));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(close_start && close_busy));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(segment_start && fetch_busy));
 
 endmodule

@@ -115,12 +115,21 @@ module scu_core_link (
     end
   end
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (config_load) begin
+    if (checks_armed && config_load) begin
       config_on_new_request: assert (!config_acknowledge);
     end
-    if (snapshot_take) begin
+    if (checks_armed && snapshot_take) begin
       held_copy_on_new_request: assert (!snapshot_acknowledge);
     end
   end

@@ -375,7 +375,16 @@ module scu_lane #(
   assign count_stall = pix_valid & ~pix_ready;
   assign applied_tag = frame_cfg.tag;
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the gate never closes on a pending pulse or an open pixel port
-  assert property (@(posedge clk) disable iff (rst) gate_enable || !(count_frame || count_error || pix_ready));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) gate_enable || !(count_frame || count_error || pix_ready));
 
 endmodule

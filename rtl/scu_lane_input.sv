@@ -318,8 +318,17 @@ module scu_lane_input (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) rows_outstanding <= 7'(scu_pkg::ROW_LIMIT));
-  assert property (@(posedge clk) disable iff (rst) !(label_sent && rows_outstanding == 7'd0));
-  assert property (@(posedge clk) disable iff (rst) frames_earlier <= 3'd2);
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) rows_outstanding <= 7'(scu_pkg::ROW_LIMIT));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(label_sent && rows_outstanding == 7'd0));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) frames_earlier <= 3'd2);
 
 endmodule

@@ -346,18 +346,27 @@ module scu_regs (
 
   assign hrdata = phase_counter ? snapshot_counters[phase_index] : register_data;
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge hclk) begin
-    if (send_start) begin
+    if (checks_armed && send_start) begin
       send_copy_held: assert (!config_request && !config_acknowledge_seen);
     end
-    if (snapshot_load) begin
+    if (checks_armed && snapshot_load) begin
       snapshot_on_request: assert (snapshot_request);
     end
-    if (phase_valid & ~phase_legal) begin
+    if (checks_armed && phase_valid && !phase_legal) begin
       error_never_okay: assert (hresp | ~hreadyout);
     end
-    if (hresp) begin
+    if (checks_armed && hresp) begin
       error_in_two_cycles: assert (~hreadyout | error_second);
     end
   end

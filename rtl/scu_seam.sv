@@ -270,18 +270,27 @@ module scu_seam #(
   assign idle = !(label_waiting || rows_open != 2'd0 || stage_valid != '0 || end_pending
                   || row_valid || end_valid);
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // interface assumptions
-  row_number: assert property (@(posedge clk) disable iff (rst)
+  row_number: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !row_start || row_start_row == row_count);
-  bin_spacing: assert property (@(posedge clk) disable iff (rst)
+  bin_spacing: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !bin_valid || stage_valid == '0);
-  bin_order: assert property (@(posedge clk) disable iff (rst)
+  bin_order: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !bin_valid || (7'(bin_position) < 7'(POSITIONS) && (bin_position == 6'd0 || bin_position == position + 6'd1)));
-  bin_first_row: assert property (@(posedge clk) disable iff (rst)
+  bin_first_row: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(bin_valid && bin_position == 6'd0 && frame_start) || bin_row == 13'd0);
-  label_before_bin: assert property (@(posedge clk) disable iff (rst)
+  label_before_bin: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(bin_valid && bin_position == 6'd0) || !label_waiting);
-  rows_open_bound: assert property (@(posedge clk) disable iff (rst)
+  rows_open_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(rows_open == 2'd0 && last_bin && !row_start) && !(rows_open == 2'd2 && row_start && !last_bin));
 
 endmodule

@@ -492,16 +492,25 @@ module scu_traceback
                 || fifo_count != '0 || label_valid || row_valid || end_valid || label_read
                 || seam_delay1 || seam_delay2 || write_delay;
 
+  // the checks start once the reset has acted, because the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal invariants
-  queue_bound: assert property (@(posedge clk) disable iff (rst)
+  queue_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     queue_count <= 6'(QUEUE_BOUND));
-  survivor_read_written: assert property (@(posedge clk) disable iff (rst)
+  survivor_read_written: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !read_grant || (survivor_write - read_address != 8'd0 && survivor_write - read_address <= 8'd128));
-  trace_in_range: assert property (@(posedge clk) disable iff (rst)
+  trace_in_range: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !word_valid || 7'(next_position) < 7'(POSITIONS));
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !fifo_push || fifo_count != 3'(FIFO_DEPTH));
-  one_result: assert property (@(posedge clk) disable iff (rst)
+  one_result: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(row_valid && end_valid));
 
 endmodule
