@@ -1174,13 +1174,16 @@ module scu_tb;
                                       input int waits, input bit error_first);
     int index;
     logic [11:0] address;
+    bit height_write;
     address = command.address[11:0];
+    // a 32-bit write of FRAME_HEIGHT takes one wait state for its range check
+    height_write = command.write && command.address == {20'h0, FRAME_HEIGHT} && command.size == 3'b010;
     if (!in_fabric_reset_window(data_start)) begin
-      if (!response && waits != 0) begin
+      if (!response && waits != (height_write ? 1 : 0)) begin
         fail($sformatf("OKAY transfer at 0x%03h (%s) took %0d wait states", address,
                        command.write ? "write" : "read", waits));
       end
-      if (response && (waits != 1 || !error_first)) begin
+      if (response && (waits != (height_write ? 2 : 1) || !error_first)) begin
         fail($sformatf("ERROR response at 0x%03h is not two cycles (%0d wait states)", address, waits));
       end
     end

@@ -502,7 +502,10 @@ def commit():
         trees[lane].frame(boundaries + 1, last)
 
     # two commits in a row, the second changing two registers
-    first_index = case.config(random_config(rng, 1))
+    # a label hysteresis of 1 lets the second commit's weights show in the labels at once
+    first = random_config(rng, 1)
+    first["label_hysteresis"] = 1
+    first_index = case.config(first)
 
     def changed():
         second = dict(case.configs[first_index])
