@@ -246,7 +246,7 @@ proc chain_step {net scan_out depth} {
   if {$depth < 16} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         set found [chain_step [[$inst getFirstOutput] getNet] $scan_out [expr {$depth + 1}]]
         if {$found ne ""} {
           return $found
