@@ -1,5 +1,5 @@
 module scu #(
-  parameter int SEAM_POSITIONS = 48
+  parameter int SEAM_POSITIONS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -14,6 +14,8 @@ import scu_model as model  # noqa: E402
 
 LANES = 4
 ROWS_PER_CELL_ROW = 36
+# SEAM_POSITIONS of the design, the default of the top module
+POSITIONS = 32
 FORMAT_VERSION = 1
 HEADER_WORDS = 16
 
@@ -83,7 +85,7 @@ def frame_end_sensitivity(case, lanes_frames):
     # frames whose labels change if the frame's end took the next frame's value of a field
     counts = {field: 0 for field in FRAME_END_FIELDS}
     for lane, indices in enumerate(lanes_frames):
-        lane_model = model.LaneModel()
+        lane_model = model.LaneModel(POSITIONS)
         for frame in range(len(indices) - 1):
             follow = range(frame, min(frame + 3, len(indices)))
             truth = copy.deepcopy(lane_model)
@@ -107,7 +109,7 @@ def stale_start_sensitivity(case, indices, subcells):
     # frames whose labels change if the next frame read these sub-cells before their finalization
     hits = 0
     for lane in range(LANES):
-        lane_model = model.LaneModel()
+        lane_model = model.LaneModel(POSITIONS)
         for frame in range(len(indices) - 1):
             follow = range(frame, min(frame + 3, len(indices)))
             pixels = [case.pixels(lane, f, 36) for f in follow]
@@ -232,7 +234,7 @@ class Tree:
     def __init__(self, case, lane):
         self.case = case
         self.lane = lane
-        self.heads = [Head(ROOT_PARENT, model.LaneModel())]
+        self.heads = [Head(ROOT_PARENT, model.LaneModel(POSITIONS))]
 
     def parent_of(self, head):
         return ANY_PARENT if head.any else head.node
@@ -502,15 +504,18 @@ def commit():
         trees[lane].frame(boundaries + 1, last)
 
     # two commits in a row, the second changing two registers
-    # a label hysteresis of 1 lets the second commit's weights show in the labels at once
+    # a label hysteresis of 1 and a weak temporal term let the second commit's weights show
+    # in the labels at once
     first = random_config(rng, 1)
     first["label_hysteresis"] = 1
+    first["seam_temporal"] = rng.randrange(0, 4)
     first_index = case.config(first)
 
     def changed():
         second = dict(case.configs[first_index])
         second["weight_difference"] = rng.randrange(4, 80)
         second["weight_edge"] = rng.randrange(0, 40)
+        second["weight_motion"] = rng.randrange(0, 256)
         second["seam_step"] = rng.randrange(0, 160)
         second["seam_temporal"] = rng.randrange(0, 24)
         return second
