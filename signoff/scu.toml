@@ -1,0 +1,58 @@
+include = "signoff/scu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/scu.v"
+def = "build/flow/final.def"
+gds = "build/flow/scu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in every domain that reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pins still reach only their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request*", "u_regs.snapshot_request*", "u_core_link.config_acknowledge*", "u_core_link.snapshot_acknowledge*"]
+reason = "request and acknowledge of the four-phase handshakes, each into a two-flip-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_enable*", "u_regs.config_frame*"]
+reason = "send copy of the configuration, held from request to acknowledge and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.held_counters*", "u_core_link.held_tags*", "u_core_link.held_active*"]
+reason = "held copy of the counters and lane status, loaded on the synchronized request and held until the acknowledge returns"
