@@ -1,4 +1,4 @@
-SEAM_POSITIONS ?= 48
+SEAM_POSITIONS ?= 32
 RTL_FILES ?= rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -12,11 +12,18 @@ SLOW_LIBS := $(foreach flavour,RVT LVT SLVT,\
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_2048x39.lib
 
 .PHONY: synth eqcheck
+FORCE:
 
 # synthesis
 synth: $(SYNTH_DIR)/scu.v $(SYNTH_DIR)/scu.sdc
 
-$(SYNTH_DIR)/scu.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+# synthesis runs again only when the content of its inputs changes
+$(SYNTH_DIR)/inputs.sum: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "SEAM_POSITIONS=$(SEAM_POSITIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/scu.v: $(SYNTH_DIR)/inputs.sum
 	@mkdir -p $(SYNTH_DIR)
 	/usr/bin/time -v -o $(SYNTH_DIR)/time.txt \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SEAM_POSITIONS) $(SYNTH_SDC) $(RTL_FILES) \
