@@ -306,7 +306,15 @@ module scu_background (
   // The statistics and running-sum words of one sub-cell row are in opposite banks.
   assign fetch_stats_data = fetch_bank ? stats1_rdata : stats0_rdata;
   assign fetch_sums_data = fetch_bank ? stats0_rdata : stats1_rdata;
-  assign fetch_slot_data = fetch_stats_data[32 * fetch_slot +: 32];
+
+  always_comb begin
+    fetch_slot_data = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (fetch_slot == 2'(slot)) begin
+        fetch_slot_data = fetch_stats_data[32*slot +: 32];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fetch_stats_flight[1]) begin
@@ -595,7 +603,11 @@ module scu_background (
 
   always_ff @(posedge clk) begin
     if (step_active[STEP_TOTAL_LOW]) begin
-      old_slot <= read_stats[32 * close_segment[1:0] +: 32];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (close_segment[1:0] == 2'(slot)) begin
+          old_slot <= read_stats[32*slot +: 32];
+        end
+      end
     end
   end
 
@@ -629,7 +641,11 @@ module scu_background (
 
   always_comb begin
     stats_write_word = read_stats;
-    stats_write_word[32 * close_segment[1:0] +: 32] = new_slot;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (close_segment[1:0] == 2'(slot)) begin
+        stats_write_word[32*slot +: 32] = new_slot;
+      end
+    end
   end
 
   assign idle = ~valid1 & ~valid2 & ~close_busy & ~fetch_busy;

@@ -126,7 +126,11 @@ module scu_seam #(
 
   always_ff @(posedge clk) begin
     if (label_read_valid) begin
-      label_next <= label_read_data[9*label_slot +: 6];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (label_slot == 2'(slot)) begin
+          label_next <= label_read_data[9*slot +: 6];
+        end
+      end
     end
   end
 
@@ -225,7 +229,11 @@ module scu_seam #(
       metric_array[position[INDEX_BITS-1:0]] <= metric;
       window_previous <= center_metric;
       window_next <= right_metric;
-      survivor_word[2*position[INDEX_BITS-1:0] +: 2] <= survivor;
+      for (int index = 0; index < POSITIONS; index++) begin
+        if (position == 6'(index)) begin
+          survivor_word[2*index +: 2] <= survivor;
+        end
+      end
       if (position == 6'd0 || metric < row_minimum) begin
         row_minimum <= metric;
         row_minimum_position <= position;

@@ -211,8 +211,15 @@ module scu_traceback
   end
 
   // trace step
-  // positions never pass POSITIONS - 1; the guard keeps the select inside the word
-  assign step = {1'b0, trace_position} < 7'(POSITIONS) ? survivor_word[2*trace_position +: 2] : 2'd0;
+  // positions past POSITIONS - 1 never occur and select straight
+  always_comb begin
+    step = 2'd0;
+    for (int index = 0; index < POSITIONS; index++) begin
+      if (trace_position == 6'(index)) begin
+        step = survivor_word[2*index +: 2];
+      end
+    end
+  end
 
   always_comb begin
     next_position = trace_position;
@@ -327,8 +334,16 @@ module scu_traceback
                   && !(write_needed && label_read);
   assign frame_finish = (commit && label_last) || (job_take && trace_flush && trace_count == '0);
 
-  assign old_label = label_word[9*label_slot +: 6];
-  assign old_count = label_word[9*label_slot + 6 +: 3];
+  always_comb begin
+    old_label = '0;
+    old_count = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (label_slot == 2'(slot)) begin
+        old_label = label_word[9*slot +: 6];
+        old_count = label_word[9*slot + 6 +: 3];
+      end
+    end
+  end
   assign count_plus = {1'b0, old_count} + 4'd1;
   assign limit = label_limit == 3'd0 ? 4'd1 : {1'b0, label_limit};
 
@@ -392,7 +407,11 @@ module scu_traceback
       label_word <= read_data;
     end
     if (label_state == LABEL_UPDATE) begin
-      label_word[9*label_slot +: 9] <= new_entry;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (label_slot == 2'(slot)) begin
+          label_word[9*slot +: 9] <= new_entry;
+        end
+      end
       label_result <= new_entry[5:0];
     end
     if (commit) begin
