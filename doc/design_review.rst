@@ -21,22 +21,22 @@ plan added findings S1 to S5. Test names are runs of the testbench
      - A counter read while ``rst_n`` is held or ``clk`` is stopped waits for a core snapshot and holds ``ahb_hreadyout`` low for the whole reset or forever. A disabled lane never sees ``sof``, so an enable applied at ``sof`` never applies.
      - serious
      - Counters, applied enables and the core halves of the crossings run on the ungated clock. Enables apply on arrival. Reads return a continuously refreshed snapshot with no wait states. A disable flushes the received rows with ``eof`` and then gates the lane.
-     - TBD
+     - ``enable`` (disable and enable of each lane, commits for other lanes, counter reads with ``rst_n`` held and ``clk`` stopped)
    * - R2
      - ``hrst_n`` lands one ``hclk`` after a request rises with frame height 60; the core loads a copy that is being reset to 120 and can take a mix. A core reset clears the snapshot while the fabric samples it. Nothing resends the configuration after a reset of one side.
      - serious
      - The send copy, the core's held copy and the snapshot have no reset. Requesters leave reset waiting for the acknowledge to be low. The committed set is sent after the fabric reset and after each core reset. Minimum reset lengths cover a return of both crossings to idle.
-     - TBD
+     - ``core_reset``, ``fabric_reset`` (each reset alone at minimum length across the handshake, both together in mid-traffic)
    * - R3
      - After eight frames and a core reset, stale label words are taken as the previous frame. A height change takes words from frames long past. Statistics words have no validity, so the first frame after power-up reads X.
      - serious
      - A previous-frame flag and height per lane, cleared by reset, restart, framing error and height change. Without a previous frame there is no motion, no temporal term, and counts start at 0.
-     - TBD
+     - ``previous_frame`` (eight frames, ``rst_n``, three frames, a height change, random start state)
    * - R4
      - A parallel add-compare-select array at 48 positions needs about 17,500 flip-flops and 21,500 arithmetic cells, so the block reaches about 67,000 cells and 63% utilization.
      - serious
      - One add-compare-select element per lane computes position *p* when bin *p* closes, with the previous row's metrics kept in place and a one-entry window.
-     - first synthesis (runs/synth-first.rst); floorplan check in CI; TBD
+     - first synthesis (runs/synth-first.rst); floorplan check in CI; every testbench run at 32 positions (48 and 64 only in the unit-level checks of the model)
    * - R5
      - M6 and M8 both run horizontally and M7 carried only signals, so the M9 pins reach nothing below M8.
      - serious
@@ -46,22 +46,22 @@ plan added findings S1 to S5. Test names are runs of the testbench
      - With frames of 72 rows and a blender stall from row 64, row 4 of the next frame reads a label word that the traceback has not yet written.
      - moderate
      - The first pair of row *y* waits until the previous frame's label word for row *y* is written. The frame end traces min(*H*, 64) labels.
-     - TBD
+     - ``stalls`` (blender stalled from row 64 for *H* - 60 row times, frames of 1 to 3 sub-cell rows)
    * - R7
      - A blender stall of 40 row times gives a label latency of 105 rows, and two rows in flight could overwrite survivor rows still needed.
      - moderate
      - The first pair of a row waits while the rows taken exceed the labels sent by 96.
-     - TBD
+     - ``stalls`` (stalls of 40 and 150 row times; the 96-row bound is checked at the ports in every run)
    * - R8
      - Software writes ``Ws`` and then ``Wt`` two ``hclk`` cycles apart, and a ``sof`` between the two handshakes gives a frame with new ``Ws`` and old ``Wt``.
      - moderate
      - A commit register sends the whole configuration in one handshake, and a per-lane status bit shows that it is applied.
-     - TBD
+     - ``commit`` (``sof`` swept across the crossing, STATUS.APPLIED)
    * - R9
      - With back-to-back frames, the last row's add-compare-select, the flush and the last finalization of frame *f* run after the ``sof`` of frame *f* + 1 and would use its configuration.
      - moderate
      - A ``sof`` waits until the previous frame has left the pixel-rate units and the seam unit. The traceback gets its settings with each row.
-     - TBD
+     - ``commit_frames`` (back-to-back frames with every setting changed at random cycles)
    * - R10
      - A 25 fF SRAM clock pin on a leaf sized for 20 flip-flops raises that leaf's slew to about 110 ps and delays its flip-flops by 45 ps.
      - moderate
@@ -81,29 +81,29 @@ plan added findings S1 to S5. Test names are runs of the testbench
      - With one sub-cell row per frame, finalizing all statistics at the end of the row leaves sub-cell 0 of the next frame with the old mean and flag.
      - minor
      - Each sub-cell is finalized as soon as it closes on the last row.
-     - TBD
+     - ``commit_frames`` (frames of one sub-cell row with the moving box in sub-cell 0)
    * - S1
      - A framing error after 2,000 rows leaves about 65 accepted rows that never get a label, so the row limit hangs the next frame.
      - serious
      - The complete rows of an abandoned frame are flushed with ``eof`` on the last label, and the broken row leaves the row count.
-     - TBD
+     - ``framing`` (an error at row 70 followed by normal frames, every error kind)
    * - S2
      - An enable committed during a disable flush with the blender stalled resets the lane and loses the remaining labels and the ``eof``.
      - moderate
      - The enable is remembered and the restart follows once the flush is done and the label FIFO is empty.
-     - TBD
+     - ``enable`` (lane 3 enabled again during its flush with ``label_ready`` low)
    * - S3
      - A second commit four ``hclk`` cycles after the first, while the handshake runs, is lost or later sends registers written after it.
      - moderate
      - A committed set is loaded on every commit and sent whenever the crossing is idle, also after resets.
-     - TBD
+     - ``commit`` (a second commit while the first crosses)
    * - S4
      - An AHB address phase taken through another slave's ``hready`` while the register file is still in its synchronized reset is completed but lost.
      - moderate
      - The data-phase record has no reset; a pending data phase is held with ``hreadyout`` low and carried out after the reset.
-     - TBD
+     - ``fabric_reset`` (an address phase taken through the other slave's ``hready`` during the reset)
    * - S5
      - In a frame without a previous frame the spread needs the segment's own mean, known only after its last pair, so a one-pass unit can't compute it.
      - moderate
      - The reference is fixed in advance: the segment's first luma in the first row of a sub-cell row, else the same segment's mean in the row above, kept in the running-sum word.
-     - TBD
+     - ``previous_frame`` and ``commit_frames`` (first frames after enable and reset, against the model)

@@ -20,6 +20,18 @@ or 4.25 Gpair/s at 1.0625 GHz. A band at 8K120 needs
 video mode and the rest absorbs warper stalls. Throughput does not depend on
 the number of seam positions.
 
+Size
+----
+
+The block was planned at about 52,000 cells with 48 seam positions. The first
+synthesis counted 70,865 cells at 32 positions, 75,333 at 48 and 79,902 at 64
+(runs/synth-first.rst), so no accepted value comes near the plan. The
+traceback units (row queue and end-of-frame buffer) and the background units
+are the main excess. ``SEAM_POSITIONS`` is therefore 32, the value nearest the
+plan, and the planned size of the block is about 71,000 cells, of which about
+20,000 are flip-flops. Every cell serves the function, so the plan's figure
+is corrected rather than the design cut.
+
 Frame geometry
 --------------
 
