@@ -549,7 +549,12 @@ def registers():
 def previous_frame():
     rng = random.Random(10)
     case = Case("previous_frame", 53)
-    short = case.config(random_config(rng, 1, lively=True))
+    # flags follow every frame's comparison and labels follow every trace, so any error in a
+    # mean, a spread or a stored label shows in the labels of the next frame
+    exact = random_config(rng, 1, lively=True)
+    exact.update(mean_threshold=0, spread_threshold=0, motion_set=1, motion_clear=1,
+                 label_hysteresis=1, weight_motion=255, seam_temporal=0)
+    short = case.config(exact)
     tall = case.config(random_config(rng, 2, lively=True))
     trees = []
     for lane in range(LANES):
