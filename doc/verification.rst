@@ -21,8 +21,8 @@ Inputs are decided at the rising edge of their clock and driven at the
 falling edge, clear of the lane clock gates.
 
 Each lane has a pixel driver and a label monitor. The driver sends whole rows
-of the test scene of the plan document, computed in the testbench with the
-same formula as the model, either in every cycle or with random gaps. It
+of the test scene below, computed in the testbench with the same formula
+as the model, either in every cycle or with random gaps. It
 follows a frame plan read from the expected-results file, which gives each
 frame's height and any framing error to inject, and it can be told to hold a
 frame until the sequence releases it or to abandon a frame. The monitor
@@ -70,6 +70,32 @@ so far agree with. Three cases use this:
   and when the driver stopped.
 * A core reset discards labels in flight. Frames that a core reset may cut
   are marked, and the tree moves past them when the reset is asserted.
+
+Test scene
+----------
+
+The testbench and the model compute every pixel from one formula, so no
+pixel data is stored. All arithmetic is on 32-bit unsigned words, and ``%``
+is taken only of non-negative values. For scene seed *s*, lane *k*, frame
+*f* (counted per lane from 0 within a run), row *y* and column *c*:
+
+.. code-block:: text
+
+   hash32(x) = x ^= x >> 16; x *= 0x7feb352d; x ^= x >> 15; x *= 0x846ca68b; x ^= x >> 16
+   key = hash32((s << 24) ^ (k << 22) ^ (y << 11) ^ c)
+   ya  = ((c >> 2) + (y >> 1) + (key & 63)) & 1023
+   ca  = (512 + ((c ^ y) & 127)) & 1023
+   x0  = 200 + ((3y + 150k + 37s + 40f) % 1100)
+   if |c - x0| < 64:  yb = ya, cb = ca
+   else:              yb = (ya + 64 + ((key >> 8) & 255)) & 1023, cb = ca ^ ((key >> 16) & 63)
+   r0  = (29f + 7k) % 64, c0 = (150f + 300k) % 1300
+   if r0 <= y < r0 + 40 and c0 <= c < c0 + 200:
+                      ya = yb = 1000 - (key & 31), ca = cb = 512
+   pix_a = (ca << 10) | ya, pix_b = (cb << 10) | yb
+
+The corridor around ``x0``, where both views agree, draws the seam, and the
+bright box moves with the frame number, so the background unit flags its
+sub-cells as moving from the second frame on.
 
 Checks in every run
 -------------------
