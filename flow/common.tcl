@@ -148,7 +148,7 @@ proc drive_groups {groups master_name prefix} {
   set index 0
   foreach group $groups {
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -212,7 +212,7 @@ while {[llength $items] > $scan_enable_fanout || $level == 0} {
 }
 # the root stands by the port, so the port's own net stays short
 set root [odb::dbInst_create $block [$db findMaster [lindex $scan_enable_buffers end]] scan_enable_root]
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm Y] connect $root_net
 foreach item $items {
   [lindex $item 2] connect $root_net
