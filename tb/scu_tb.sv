@@ -2237,6 +2237,7 @@ module scu_tb;
     bus_drain();
     core_reset_pulse(STATUS);
     poll_enable = 1'b1;
+    program_config(2, 4'hF);
     set_go_all(8);
     for (int k = 0; k < LANES; k++) begin
       wait_sent_frame(k, 10);

@@ -549,20 +549,21 @@ def registers():
 def previous_frame():
     rng = random.Random(10)
     case = Case("previous_frame", 53)
-    # flags follow every frame's comparison and labels follow every trace, so any error in a
-    # mean, a spread or a stored label shows in the labels of the next frame
-    exact = random_config(rng, 1, lively=True)
+    short = case.config(random_config(rng, 1, lively=True))
+    tall = case.config(random_config(rng, 2, lively=True))
+    # after the reset, flags follow every frame's comparison and labels follow every trace,
+    # so any error in a mean, a spread or a stored label shows in the next frame's labels
+    exact = dict(case.configs[short])
     exact.update(mean_threshold=0, spread_threshold=0, motion_set=1, motion_clear=1,
                  label_hysteresis=1, weight_motion=255, seam_temporal=0)
-    short = case.config(exact)
-    tall = case.config(random_config(rng, 2, lively=True))
+    exact = case.config(exact)
     trees = []
     for lane in range(LANES):
         tree = chain(case, lane, [short] * 8)
         tree.restart()
         for frame in (8, 9, 10):
-            case.plan(lane, short, wait=frame == 8)
-            tree.frame(frame, short)
+            case.plan(lane, exact, wait=frame == 8)
+            tree.frame(frame, exact)
         case.plan(lane, tall, wait=True)
         tree.frame(11, tall)
         trees.append(tree)
