@@ -37,7 +37,7 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
 
 # the whole block from a clean checkout to GDS, then sign-off and the own checks
-signoff: synth final gds
+signoff: synth final gds views
 	-signoff run $(CONFIG)
 	$(MAKE) checks
 

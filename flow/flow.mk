@@ -10,7 +10,7 @@ include tools/pnr.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
-.PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan FORCE
+.PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan views FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes: each
@@ -84,3 +84,19 @@ CHECK_DEF ?= $(FLOW_DIR)/place.def
 check-floorplan: $(if $(filter $(FLOW_DIR)/place.def,$(CHECK_DEF)),$(FLOW_DIR)/place.odb)
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# hand-off views: abstract, timing models per corner, netlist, parasitics,
+# GDS and constraints. The timing models are written from constraints
+# without the driving cells, which would otherwise count into every arc.
+VIEWS_DIR = $(FLOW_DIR)/views
+
+views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' constraints/scu_func.sdc > $(VIEWS_DIR)/scu_views.sdc
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/scu_views.sdc $(PNR) -log $(VIEWS_DIR)/$$corner.log \
+	    flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef $(FLOW_DIR)/scu.gds $(VIEWS_DIR)/
+	cp constraints/scu_func.sdc $(FLOW_SHIFT_SDC) $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
