@@ -56,3 +56,8 @@ reason = "send copy of the configuration, held from request to acknowledge and l
 scheme = "qualified"
 from = ["u_core_link.held_counters*", "u_core_link.held_tags*", "u_core_link.held_active*"]
 reason = "held copy of the counters and lane status, loaded on the synchronized request and held until the acknowledge returns"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ is served as NONSEQ, so only bit 1 of ahb_htrans is read, and no register has a bit above 23"

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the layout flow (``make final gds`` unless the stage
+says otherwise) on the RTL and scripts of the commit given. Slacks are the
+flow's own reports at the slow corner (setup) and both corners (hold), on
+extracted wires for routed stages; the sign-off figures are in the records.
+Area is the standard-cell and macro area of the stage. Overflow is that of
+global routing, DRC the detailed router's count. Records of the runs that
+decided something are listed below the table.
+
+==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
+run         commit      positions  stage     WNS      hold (slow / fast)   TNS       DRC    area (um2)   record
+==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
+synth-1     b47f8c1     32/48/64   synthesis -102 ps  \-                   -46.7 ns  \-     40,471 (32)  synth-first.rst
+flow-1      (48 pos.)   48         routed    +51.5    +38.7 / +14.0        0         0      44,878       flow-first.rst
+flow-2      19c97ca     32         routed    +48.3    +35.4 / +14.1        0         0      44,541       \-
+flow-3      f182950     32         routed    +59.9    +38.0 / +14.0        0         0      44,503       signoff-first.rst
+==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
+
+Global routing ended with no overflow in every run. Placed worst setup slack
+at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
+(flow-3), against the plan's bound of -47 ps.
+
+Records:
+
+* ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the
+  choice of 32.
+* ``flow-first.rst``: the first layouts, clock gates by region, the
+  constraints that the layout reads, port buffers.
+* ``mutants-reading.rst``: the mutant check's reading of the RTL and the
+  survivors.
+* ``signoff-first.rst``: the first full sign-off runs.
