@@ -197,15 +197,17 @@ foreach inst [$block getInsts] {
 # scan enable tree
 # The scan flops' SE pins leave the port's net for a tree of their own: each
 # group of pins gets a buffer at its centre, and the buffers are grouped the
-# same way until one root can drive them.
+# same way until one root can drive them. Every group stays within a span,
+# because repair leaves the tree alone and its long branches broke the slew
+# limit, and the root by the port drives only a few buffers.
 set items {}
 foreach flop $scan_flops {
   lassign [centre $flop] x y
   lappend items [list $x $y [$flop findITerm SE]]
 }
 set level 0
-while {[llength $items] > $scan_enable_fanout || $level == 0} {
-  set groups [split_by_location $items $scan_enable_fanout]
+while {[llength $items] > $scan_enable_root_fanout || $level == 0} {
+  set groups [split_by_location $items $scan_enable_fanout $scan_enable_span]
   set items [drive_groups $groups [lindex $scan_enable_buffers $level] scan_enable_$level]
   puts "scan: scan enable level $level has [llength $groups] buffers"
   incr level
