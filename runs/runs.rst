@@ -16,6 +16,8 @@ synth-1     b47f8c1     32/48/64   synthesis -102 ps  \-                   -46.7
 flow-1      (48 pos.)   48         routed    +51.5    +38.7 / +14.0        0         0      44,878       flow-first.rst
 flow-2      19c97ca     32         routed    +48.3    +35.4 / +14.1        0         0      44,541       \-
 flow-3      f182950     32         routed    +59.9    +38.0 / +14.0        0         0      44,503       signoff-first.rst
+flow-4      c5f34c8     32         routed    +60.2    +34.6 / +14.1        0         0      44,594       signoff-first.rst
+flow-5      f39e97b     32         routed    +95.4    +37.7 / +15.0        0         0      44,601       signoff-first.rst
 ==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
