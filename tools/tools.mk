@@ -11,7 +11,7 @@ SLOW_LIBS := $(foreach flavour,RVT LVT SLVT,\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_2048x39.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 FORCE:
 
 # synthesis
@@ -42,7 +42,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/scu.v
 EQ_JOB ?= synth
 EQ_DIR ?= build/eqcheck/$(EQ_JOB)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "reference and job in $(EQ_DIR)"
