@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/scu.toml
 
-.PHONY: all ci ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan bench cases signoff signoff-run checks views clean
+.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan bench cases signoff signoff-run checks views clean
 
 all: ci
 
@@ -20,15 +20,15 @@ bench:
 
 # continuous integration: sources, the flow through placement, equivalence,
 # the early sign-off on the placed layout, and the floorplan targets
-ci: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 ci-flow: synth place
 
-ci-eqcheck: ci-flow
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
+ci-equivalence: ci-flow
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
 
 ci-early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def

@@ -4,7 +4,7 @@ First synthesis
 The RTL of commit b47f8c1 was synthesized at the slow corner (SS, 0.63 V,
 100 C) against the functional constraints, at 32, 48 and 64 seam positions,
 with ``make synth SEAM_POSITIONS=N SYNTH_DIR=build/synth/rN``. Each netlist was
-then proved equal to the RTL with ``make eqcheck``. The cell counts replace
+then proved equal to the RTL with ``make equivalence``. The cell counts replace
 the plan's estimate of about 52,000 cells at 48 positions.
 
 Cells by unit
