@@ -23,7 +23,7 @@ bench:
 ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-flow: synth place
 

@@ -80,8 +80,8 @@ The test command, run by CI on every landing, is
 
     make ci
 
-It runs the sign-off command on the sources (lock, design, testbench and
-mutants), synthesis and the layout flow through placement, equivalence of the
+It runs the sign-off command on the sources (lock, design, testbench,
+coverage and mutants), synthesis and the layout flow through placement, equivalence of the
 placed netlist with the RTL, the early sign-off on the placed layout, and the
 floorplan check. `make signoff` rebuilds the block from a clean checkout to
 GDS, runs the whole sign-off and then the project's own checks (`make checks`:
