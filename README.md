@@ -73,6 +73,12 @@ Open:
   and is an estimate.
 * Each lane has one clock gate in the RTL; the clock tree stage copies it by
   region (132 copies), which the equivalence checks accept.
+* Some review tests run shorter than the review asked, because the testbench
+  has 40 s: R6 on 1 to 3 sub-cell rows instead of 7, R7 with a 150-row stall
+  instead of 300, S1 with an error at row 70 instead of row 2,000
+  (`doc/verification.rst`).
+* The own clock check measures skew and insertion delay of the `clk` tree
+  only, not of `hclk`. The insertion delay at SS leaves 6 ps to its limit.
 
 ## Building and testing
 
