@@ -82,3 +82,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 3.99
+
+# outline fixed at RTL freeze: die 328.752 x 253.8 um (about 1.3:1, 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 83438
