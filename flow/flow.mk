@@ -6,6 +6,7 @@ FLOW_THREADS ?= 8
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
 
 include tools/pnr.mk
+include flow/sram_paths.mk
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
