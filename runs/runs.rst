@@ -18,11 +18,15 @@ flow-2      19c97ca     32         routed    +48.3    +35.4 / +14.1        0    
 flow-3      f182950     32         routed    +59.9    +38.0 / +14.0        0         0      44,503       signoff-first.rst
 flow-4      c5f34c8     32         routed    +60.2    +34.6 / +14.1        0         0      44,594       signoff-first.rst
 flow-5      f39e97b     32         routed    +95.4    +37.7 / +15.0        0         0      44,601       signoff-first.rst
+sram-1      f39e97b     32         routed    +331.8   +96.2 / +17.7        0         \-     \-           sram-paths.rst
 ==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
 at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 (flow-3), against the plan's bound of -47 ps.
+
+Run sram-1 times only the paths into and out of the SRAMs of the flow-5
+layout, on sign-off's extraction of it.
 
 Records:
 
@@ -33,3 +37,5 @@ Records:
 * ``mutants-reading.rst``: the mutant check's reading of the RTL and the
   survivors.
 * ``signoff-first.rst``: the first full sign-off runs.
+* ``sram-paths.rst``: the worst setup and hold paths into and out of each
+  SRAM role at SS and FF.
