@@ -77,6 +77,21 @@ $(FLOW_DIR)/reports/%.summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl $(FLOW_SDC)
 
 .PRECIOUS: $(FLOW_DIR)/reports/%.summary.rpt
 
+# the final layout timed on sign-off's own extraction of it, which must be
+# newer than the layout
+SIGNOFF_SPEF ?= build/signoff/scu/parasitics/SS.spef
+
+$(FLOW_DIR)/reports/final-signoff.summary.rpt: $(FLOW_DIR)/final.odb $(SIGNOFF_SPEF) flow/report.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	@test $(SIGNOFF_SPEF) -nt $(FLOW_DIR)/final.def || { echo "$(SIGNOFF_SPEF) is older than the final layout: run sign-off first"; exit 1; }
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) REPORT_STAGE=final REPORT_NAME=final-signoff REPORT_CORNER=$$corner REPORT_SPEF=$(SIGNOFF_SPEF) \
+	    $(PNR) -log $(FLOW_DIR)/reports/final-signoff.$$corner.log flow/report.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/reports/final-signoff.$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_DIR)/reports/final-signoff.slow.summary.rpt $(FLOW_DIR)/reports/final-signoff.fast.summary.rpt > $@
+	@cat $@
+
 flow-report-%: $(FLOW_DIR)/reports/%.summary.rpt ;
 
 # the placed design against the floorplan and scan targets

@@ -50,8 +50,10 @@ foreach {corner report} [list slow $slow_report fast $fast_report] {
     judge $corner "$clock skew" $skew $skew_limit ps "at most"
     judge $corner "$clock insertion delay" $latest $insertion_limit ps "at most"
   }
-  if {[lsearch -regexp $lines {^clk latency }] < 0} {
-    fail "$report has no clk latency line"
+  foreach clock {clk hclk} {
+    if {[lsearch -regexp $lines "^$clock latency "] < 0} {
+      fail "$report has no $clock latency line"
+    }
   }
 
   # threshold mix and hold buffers

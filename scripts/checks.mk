@@ -54,15 +54,16 @@ check-xprop-netlist:
 	@$(call simulate_netlist,xprop_tb,$(XPROP_DIR)/netlist/files.f,$(XPROP_DIR)/netlist/sim.log); \
 	  tclsh scripts/sim_verdict.tcl $@ $$? $(XPROP_DIR)/netlist/sim.log xprop
 
-# clock tree, threshold mix and hold buffers of a routed stage at both corners
+# clock trees, threshold mix and hold buffers of the final layout at both
+# corners, timed on sign-off's extraction of it
 TARGETS_REPORTS ?= build/flow/reports
-TARGETS_STAGE ?= final
+TARGETS_STAGE ?= final-signoff
 TARGET_SKEW_PS = 80
 TARGET_INSERTION_PS = 350
 TARGET_SLVT_PCT = 35
 TARGET_HOLD_AREA_PCT = 10
 
-check-targets:
+check-targets: $(if $(filter final-signoff,$(TARGETS_STAGE)),$(TARGETS_REPORTS)/final-signoff.summary.rpt)
 	@tclsh scripts/check_targets.tcl $(TARGETS_REPORTS)/$(TARGETS_STAGE).slow.summary.rpt \
 	  $(TARGETS_REPORTS)/$(TARGETS_STAGE).fast.summary.rpt \
 	  $(TARGET_SKEW_PS) $(TARGET_INSERTION_PS) $(TARGET_SLVT_PCT) $(TARGET_HOLD_AREA_PCT)
