@@ -23,11 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # One clock gate serves a whole lane, whose flops spread over the die. The
-# gate is copied once for each region of its flops, all copies on the same
-# clock, enable and test enable. Below each copy come leaf buffers over groups
-# of flops and, where a copy has more leaves than it can drive, branch
-# buffers over groups of leaves. No flop is more than two buffers from its
-# gate, and each copy moves to the centre of what it drives.
+# flops are grouped by location under leaf buffers, and the leaves under
+# copies of the gate, each copy on the same clock, enable and test enable and
+# placed at the centre of its leaves. Every gated flop is then exactly two
+# cells from the gate's input, so the branches behind the gates have one
+# depth and the tree builder balances them against the ungated flops.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -44,8 +44,9 @@ foreach gate $gates {
       lappend sinks [list {*}[pin_centre $iterm] $iterm]
     }
   }
-  set regions [split_by_location $sinks $clock_gate_fanout $clock_gate_span]
   set name [string map {. _ / _} [$gate getName]]
+  set leaves [drive_groups [split_by_location $sinks $clock_leaf_fanout $clock_leaf_span] $clock_leaf_buffer ${name}_leaf]
+  set regions [split_by_location $leaves $clock_gate_fanout $clock_gate_span]
   set region_index 0
   foreach region $regions {
     if {$region_index == 0} {
@@ -59,24 +60,19 @@ foreach gate $gates {
       set region_net [odb::dbNet_create $block ${name}_$region_index]
       [$region_gate findITerm GCLK] connect $region_net
     }
-    set leaves [drive_groups [split_by_location $region $clock_leaf_fanout $clock_leaf_span] $clock_leaf_buffer ${name}_${region_index}_leaf]
-    set branches $leaves
-    if {[llength $leaves] > $clock_branch_fanout} {
-      set branches [drive_groups [split_by_location $leaves $clock_branch_fanout $clock_branch_span] $clock_branch_buffer ${name}_${region_index}_branch]
-    }
     set sum_x 0
     set sum_y 0
-    foreach branch $branches {
-      lassign $branch x y iterm
+    foreach leaf $region {
+      lassign $leaf x y iterm
       $iterm connect $region_net
       incr sum_x $x
       incr sum_y $y
     }
-    $region_gate setLocation [expr {$sum_x / [llength $branches]}] [expr {$sum_y / [llength $branches]}]
+    $region_gate setLocation [expr {$sum_x / [llength $region]}] [expr {$sum_y / [llength $region]}]
     $region_gate setPlacementStatus PLACED
     incr region_index
   }
-  puts "cts: [$gate getName] in $region_index copies over [llength $sinks] flops"
+  puts "cts: [$gate getName] in $region_index copies over [llength $leaves] leaves and [llength $sinks] flops"
 }
 detailed_placement
 

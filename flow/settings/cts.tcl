@@ -1,16 +1,13 @@
 # clock tree
-set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_gate_cell ICGx5_ASAP7_75t_L
-set clock_gate_fanout 288
-set clock_gate_span 96
-set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_gate_fanout 8
+set clock_gate_span 64
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 set clock_leaf_fanout 30
 set clock_leaf_span 24
-set clock_branch_buffer BUFx12f_ASAP7_75t_L
-set clock_branch_fanout 8
-set clock_branch_span 80
-set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sram_clock_offset 3.0
 set hold_margin 10
 set shift_hold_margin 10
