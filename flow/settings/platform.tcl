@@ -14,9 +14,11 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set row_height 0.270
 set site_width 0.054
 
-# libraries by corner: slow for setup, fast for hold
+# libraries by corner: slow for setup, fast for hold, typical for the timing
+# views only
 set corners {slow fast}
 set corner_tag(slow) SS
+set corner_tag(typical) TT
 set corner_tag(fast) FF
 set threshold_flavours {RVT LVT SLVT}
 proc corner_libraries {corner} {
