@@ -101,18 +101,32 @@ check-floorplan: $(if $(filter $(FLOW_DIR)/place.def,$(CHECK_DEF)),$(FLOW_DIR)/p
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
-# hand-off views: abstract, timing models per corner, netlist, parasitics,
-# GDS and constraints. The timing models are written from constraints
-# without the driving cells, which would otherwise count into every arc.
+# hand-off views
+# The timing models are written from the functional constraints without the
+# driving cells, which would otherwise count into every arc.
 VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow typical fast
+VIEWS_COMMITTED = scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu_pins.csv scu_scan_chains.csv
 
-views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl
+views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl flow/handoff.tcl
+	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' constraints/scu_func.sdc > $(VIEWS_DIR)/scu_views.sdc
-	@for corner in slow fast; do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/scu_views.sdc $(PNR) -log $(VIEWS_DIR)/$$corner.log \
-	    flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	sed '/set_driving_cell/d' constraints/scu_func.sdc > $(VIEWS_DIR)/scu_models.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/scu_models.sdc \
+	    /usr/bin/time -f "views $$corner: %e s, %M kB" -o $(VIEWS_DIR)/$$corner.time \
+	    $(PNR) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  cat $(VIEWS_DIR)/$$corner.time; \
 	done
-	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef $(FLOW_DIR)/scu.gds $(VIEWS_DIR)/
-	cp constraints/scu_func.sdc $(FLOW_SHIFT_SDC) $(VIEWS_DIR)/
-	ls $(VIEWS_DIR)
+	@$(FLOW_ENV) $(PNR) -log $(VIEWS_DIR)/handoff.log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/handoff.log; exit 1; }
+	@grep -h "^handoff:" $(VIEWS_DIR)/handoff.log
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/scu.v
+	cp $(FLOW_DIR)/scu.gds $(VIEWS_DIR)/scu.gds
+	@ls -l $(VIEWS_DIR)
+
+# the committed copies of the views that integration reads
+.PHONY: update-views
+update-views:
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
