@@ -61,3 +61,27 @@ reason = "held copy of the counters and lane status, loaded on the synchronized 
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "SEQ is served as NONSEQ, so only bit 1 of ahb_htrans is read, and no register has a bit above 23"
+
+[[rebuilt]]
+committed = "views/scu.lef"
+built = "build/flow/views/scu.lef"
+
+[[rebuilt]]
+committed = "views/scu_ss.lib"
+built = "build/flow/views/scu_ss.lib"
+
+[[rebuilt]]
+committed = "views/scu_tt.lib"
+built = "build/flow/views/scu_tt.lib"
+
+[[rebuilt]]
+committed = "views/scu_ff.lib"
+built = "build/flow/views/scu_ff.lib"
+
+[[rebuilt]]
+committed = "views/scu_pins.csv"
+built = "build/flow/views/scu_pins.csv"
+
+[[rebuilt]]
+committed = "views/scu_scan_chains.csv"
+built = "build/flow/views/scu_scan_chains.csv"
