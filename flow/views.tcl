@@ -43,9 +43,9 @@ if {$corner eq "slow"} {
   write_abstract_lef $views_dir/scu.lef
   restamp $views_dir/scu.lef "# %s"
 
-  # Integration has no copy of the helper that finds the register at the
-  # mean clock arrival, so its choice on this layout is written into both
-  # modes in its place.
+  # Integration has no copy of the sign-off command's SDC procedures, so the
+  # register that at_mean_arrival picks on this layout is written into both
+  # modes in their place.
   proc reference {clock} {
     set arguments [at_mean_arrival $clock]
     set index [lsearch -exact $arguments -reference_pin]
@@ -78,7 +78,7 @@ if {$corner eq "slow"} {
     }
     close $output
     if {$replaced != 3} {
-      error "views: constraints/scu_$mode.sdc has $replaced of the 3 lines that use the helper"
+      error "views: constraints/scu_$mode.sdc has $replaced of the 3 lines that read the sign-off procedures"
     }
   }
 }
