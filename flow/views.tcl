@@ -40,6 +40,18 @@ restamp $views_dir/scu_$tag.lib "/* %s */"
 
 # abstract and hand-off constraints, once
 if {$corner eq "slow"} {
+  # The chip's signals must not cross the block, so every layer up to the top
+  # signal layer is blocked over the whole die in the abstract. The layers
+  # above keep their own shapes, the supply straps and the keep-out, for the
+  # chip's grid.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
   write_abstract_lef $views_dir/scu.lef
   restamp $views_dir/scu.lef "# %s"
 
