@@ -1,75 +1,336 @@
 Integration notes
 =================
 
-The seam cutter is delivered as one hard block, ``scu``, with its routed
-layout, its scan-inserted netlist, the constraints of both modes and the
-parasitics. It abuts the warper on its west edge and faces the blender
-across a channel on its east edge. The ports and their behaviour are given in
-the interface document.
+The seam cutter is delivered as one hard block, ``scu``, of 328.752 x 253.8
+um in ASAP7. It is placed unrotated (R0), with the warper abutting its west
+edge and the blender across a routing channel on its east edge. Its ports and
+their behaviour are given in the interface document, and its floorplan in the
+floorplan document. The views that integration reads are built by
+``make views`` from the final layout. The abstract, the timing models, the pin
+order and the scan chain list are also committed in ``views/``, and sign-off
+holds them equal to the ones built from the layout.
 
-Pin order
----------
+Placement and abutment
+----------------------
 
-Pins are on M4 on the west and east edges and on M5 on the south edge, evenly
-spread over their stretch of edge. Nothing is placed on the north edge.
+==========  ==================================================================
+edge        neighbour and pins
+==========  ==================================================================
+west        the warper abuts. The pixel pins of the four lanes, on M4.
+east        the blender, across a channel. The label pins of the four lanes,
+            on M4.
+south       AHB-Lite fabric, clocks, resets and scan, on M5.
+north       no pins. The SRAMs stand flush with the core edge, 2.16 um
+            inside the die, so any block or channel may be placed there.
+==========  ==================================================================
 
-===========  ======================================================================
-edge         order, from the north (west and east edges) or from the west (south)
-===========  ======================================================================
-west         lane 0 in the northmost quarter down to lane 3; in each lane
-             ``pix<k>_valid``, ``pix<k>_sof``, ``pix<k>_eol``, ``pix<k>_a[0]``
-             to ``[19]``, ``pix<k>_b[0]`` to ``[19]``, ``pix<k>_ready``
-east         lane 0 in the northmost quarter down to lane 3; in each lane
-             ``label<k>_valid``, ``label<k>_sof``, ``label<k>_eof``,
-             ``label<k>_seam[0]`` to ``[5]``, ``label<k>_ready``
-south        ``scan_in`` and ``scan_out`` of chains 0 to 6 in pairs,
-             ``scan_in[15]`` and ``scan_out[15]``, ``scan_en``, ``rst_n``,
-             ``clk`` at the middle of the edge, ``hclk``, ``hrst_n``, the
-             AHB-Lite port (``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
-             ``ahb_hsize``, ``ahb_haddr``, ``ahb_hready``, ``ahb_hreadyout``,
-             ``ahb_hresp``, ``ahb_hwdata``, ``ahb_hrdata``, buses from bit 0),
-             then the pairs of chains 7 to 14
-===========  ======================================================================
+Inside the block, signals are routed on M2 to M7, and M8 and M9 carry the
+power grid. The abstract blocks M1 to M7 over the whole die, so that no net
+of the chip crosses the block and couples into nets that its sign-off did not
+see. The block's own shapes on M7 cover only about a sixth of the die, which
+is why the abstract blocks that layer outright. On M8 and M9 the abstract
+gives the block's supply straps and the keep-out, and the chip's grid may use
+the rest of those layers over the block. Pins on the die edge lie under the
+blockage, as in any fully blocked abstract. Routing to them from a chip has
+not been tried.
 
-The warper's and the blender's pins should follow the same order, lane 0
-northmost, so that the buses cross without turns.
+TSV keep-out
+------------
+
+The TSV field of the stacked frame-memory die passes through a 36 x 36 um box
+inside the block, from (91.584, 108.9) to (127.584, 144.9) um, centred one
+third of the width from the west edge and at mid-height. The box is blocked on
+M1 to M9 in the layout and in the abstract, and no cell is placed within 4 um
+of it. The floorplan document gives the reason for that halo. The chip must
+place no wire, via or power strap of its own over the box on any layer. The
+block's M9 supply straps that cross its x range (at x = 99.36, 110.16 and
+120.96 um) stop 1 um short of it, at y = 107.9 and 145.9 um.
+
+Pins
+----
+
+The pin order with coordinates and layers is generated from the final layout
+into ``views/scu_pins.csv`` (339 signal pins). West and east pins are listed
+from north to south, and south pins from west to east.
+
+====================  ==========================================================
+column                contents
+====================  ==========================================================
+``pin``               port name
+``direction``         ``input`` or ``output``
+``edge``              ``west``, ``south`` or ``east``
+``layer``             M4 (west and east) or M5 (south)
+``x_um``, ``y_um``    centre of the pin shape, from the lower-left corner of the
+                      die
+``registered``        ``yes``, ``no``, ``clock`` or ``unread``
+====================  ==========================================================
+
+An output is registered when only buffers and inverters stand between it and a
+flip-flop, and an input when it reaches only data or scan inputs of
+flip-flops through buffers and inverters. The clock ports read ``clock``, and
+inputs that drive nothing read ``unread``.
+
+Each lane has a quarter of the west and of the east edge, lane 0 northmost,
+and the same rows on both sides (lane 0 from y = 248.652 down to 192.252 um,
+lane 3 from 61.548 down to 5.148 um). West pins are about 1.3 um apart and
+east pins about 6 um. The warper's and the blender's pins should follow the
+same order, so that the buses cross without turns. On the south edge the
+clock and reset pins stand together at the middle (``clk`` at x = 164.364 um,
+``hclk`` at 167.388 um), the AHB-Lite port east of them under the register
+file, and the scan pins in pairs at both ends.
+
+In the reference layout the registered ports are:
+
+* outputs ``pix<k>_ready``, ``label<k>_valid``, ``label<k>_sof``,
+  ``label<k>_eof``, ``label<k>_seam`` and ``scan_out``, each from a flip-flop
+  through a port buffer;
+* inputs ``scan_in``, and ``rst_n`` and ``hrst_n``, which reach only the first
+  stages of their synchronizers.
+
+The AHB-Lite outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``) come
+through the register file's read selection, and every other input goes
+through logic before its first flip-flop. ``ahb_htrans[0]`` and
+``ahb_hwdata[31:24]`` are not read, because SEQ is served as NONSEQ and no
+register has a bit above 23.
 
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the block's registers.
+The port budgets are the time outside the block, in the functional mode
+unless stated otherwise. They count from the mean clock arrival at the
+block's registers, not from the clock pin.
 
-==========================  ================  ==================================
-interface                   clock             time outside the block
-==========================  ================  ==================================
-pixel inputs and ready      ``clk``           380 ps, both directions
-label outputs and ready     ``clk``           420 ps, both directions
-AHB-Lite                    ``hclk``          1,000 ps, both directions
-other ports (func)          ``clk``           470 ps
-every port (shift)          shift clock       3,000 ps
-==========================  ================  ==================================
+==========================  ==============  ====================================
+ports                       clock           time outside the block
+==========================  ==============  ====================================
+pixel inputs and ready      ``clk``         380 ps, both directions
+label outputs and ready     ``clk``         420 ps, both directions
+AHB-Lite                    ``hclk``        1,000 ps, both directions
+``scan_in``, ``scan_out``   chain's clock   470 ps (chains 0 to 14 on ``clk``,
+                                            chain 15 on ``hclk``)
+``rst_n``, ``hrst_n``       none            at most 941 ps to the synchronizers,
+                                            no hold check
+``scan_en``                 none            held at 0
+every port (scan shift)     shift clock     3,000 ps of 10 ns
+==========================  ==============  ====================================
 
-``pix<k>_ready`` and ``label<k>_valid`` come straight from flip-flops through
-a port buffer. ``rst_n`` and ``hrst_n`` are asynchronous and go only to
-synchronizers. ``scan_en`` must be held low in functional mode. Each reset
-must be held for at least 16 ``clk`` and 8 ``hclk`` cycles with both clocks
-running.
+The block's sign-off drives every input with a BUFx4_ASAP7_75t_R and loads
+the pixel outputs with 4 fF, the label and scan outputs with 10 fF and the
+AHB-Lite outputs with 6 fF.
+
+Because the budgets count from the block's registers, the chip's clock tree
+must reach them when it reaches the warper's and the blender's registers, so
+the block's clock pins must see the clock earlier by the block's own
+insertion delay. The mean clock
+arrival at the block's registers in sign-off run 4 (runs/signoff-first.rst)
+is given below. The port skew at the block's registers was 22.6 ps in the
+same run.
+
+=========  ==========  ==========  ==========
+clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``clk``    303 ps      229 ps      187 ps
+``hclk``   125 ps      92 ps       74 ps
+=========  ==========  ==========  ==========
+
+The timing models carry the block's clock tree as the clock pins' clock tree
+path. At the smallest input transition they read:
+
+===========================  ==============  ==============  ==============
+figure                       SS              TT              FF
+===========================  ==============  ==============  ==============
+``clk`` tree, early to late  262 to 315 ps   198 to 240 ps   162 to 198 ps
+``hclk`` tree                95 to 103 ps    73 to 80 ps     61 to 67 ps
+``clk`` minimum period       845.6 ps        605.5 ps        482.4 ps
+===========================  ==============  ==============  ==============
+
+These model figures come from ``make views FLOW_DIR=build/views-work
+FLOW_THREADS=4`` with the scripts of commit 3827240 on a copy of the
+reference layout (below).
+
+Resets
+------
+
+``rst_n`` (core) and ``hrst_n`` (fabric) are active low and asserted
+asynchronously. Each is synchronized by two flip-flops in every clock domain
+that reads it and then acts synchronously, so both clocks must run while a
+reset is asserted. Either reset must be held for at least 16 ``clk`` cycles
+and 8 ``hclk`` cycles with both clocks running. What each reset clears, and
+how the ports behave during and after it, is given in the interface document
+(Clocks and resets).
+
+Scan
+----
+
+Full scan uses 16 chains, stitched by location after placement and
+listed in ``views/scu_scan_chains.csv``.
+
+=========  =========  =====================  =====================================
+chains     clock      length (flip-flops)    scan ports
+=========  =========  =====================  =====================================
+0 to 14    ``clk``    1,230 or 1,231         ``scan_in[14:0]``, ``scan_out[14:0]``
+15         ``hclk``   786                    ``scan_in[15]``, ``scan_out[15]``
+=========  =========  =====================  =====================================
+
+All 19,244 flip-flops are in a chain. No chain mixes the clocks, so there are
+no lockup latches, and no chain ends on a synchronizer's first stage. The scan
+flip-flops have only an inverted output, so a chain of odd length returns
+its input inverted (column ``inverts``). The order of the cells in each
+chain, from ``scan_in`` to ``scan_out``, is written to
+``build/flow/views/scu_scan_cells.csv``.
+
+In scan shift both ``clk`` and ``hclk`` carry the 100 MHz shift clock and
+``scan_en`` is high. ``scan_en`` then opens every lane clock gate through its
+test enable and forces the chip enable of every SRAM low in its wrapper, so
+the SRAMs hold their contents and take no part in shift. The SRAMs are in no
+chain and have no bypass, so a test pattern must treat their read data as
+unknown. ``scan_en`` must be held low in functional mode, where the timing
+models and the functional constraints assume it at 0.
+
+The shift of every chain is simulated on the routed netlist (own checks
+document, Scan shift). Capture is not simulated and no test pattern has been
+generated, so the fault coverage is not known.
 
 Power
 -----
 
-The block's supply pins are the vertical M9 straps. The static IR drop limit
-of 2% per rail holds at this level only; in a hierarchy the drops of the
-levels add, so the chip's grid must keep its own share below the chip-level
-limit less the block's. The IR analysis takes each 256x128 SRAM at 4 mW and
-each 2048x39 SRAM at 6 mW (estimates).
+The supply pins are the block's vertical M9 straps, 1.6 um wide and running
+from y = 2.151 to 251.649 um. The chip's grid must feed them from above, or
+continue them on M9 at the same positions.
+
+=======  ======  ============================================  ================
+net      straps  centres (x, um)                               pin shapes
+=======  ======  ============================================  ================
+VDD      15      23.76 + 21.6 *k*, *k* = 0 to 14               16 (one strap split)
+VSS      15      12.96 + 21.6 *k*, *k* = 0 to 14               17 (two straps split)
+=======  ======  ============================================  ================
+
+The static IR drop limit of 2% per rail applies to this block alone, from its
+M9 pins to its cells. In the chip the drops of the levels add, so the chip's
+grid up to these pins must keep its own drop within the chip's limit less the
+block's share of 2% (14 mV at 0.7 V). Sign-off run 4 read 1.60% (11.2 mV) on
+VDD and 1.51% (10.5 mV) on VSS, with ideal supplies on every pin shape.
+
+That analysis takes each SRAM at its estimated power at full access rate.
+
+=================  =========  ============  ============
+macro              count      each          total
+=================  =========  ============  ============
+fakeram_256x128    12         4 mW          48 mW
+fakeram7_2048x39   4          6 mW          24 mW
+=================  =========  ============  ============
+
+Sign-off run 4 gave 161.0 mW for the block on the testbench workload at TT,
+of which 119.8 mW was the SRAMs', taken from the SRAM views.
+
+SRAM views
+----------
+
+The SRAM views of the platform are typical only (TT, 0.7 V, 25 C), and the
+same view is used at SS and FF with a derate of 10% on the macros. Every
+figure that rests on them is an estimate:
+
+* every path into and out of an SRAM, wherever it sets a slack of the block
+  or the minimum period of the timing models;
+* the block's power on the workload and the SRAM share of the IR analysis;
+* the SRAM clock pins' share of the skew and insertion delay.
+
+No port's arc in the timing models passes through an SRAM, because every SRAM
+output is registered inside the block and every input reaches a flip-flop
+first. The SRAMs have no layout, so the GDS holds them as empty cells, and
+DRC and LVS inside them are not checked.
 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds the block and writes, under ``build/flow/``, the
-final DEF and netlist (``final.def``, ``final.v``), the GDS (``scu.gds``),
-the extracted parasitics of both corners (``final.slow.spef``,
-``final.fast.spef``) and the constraints that the layout reads. The SRAM
-views are typical only, so every timing figure through an SRAM is an
-estimate.
+``make views`` writes the views below into ``build/flow/views/`` from the
+final layout. Each timing model is written in a session of its own, with only
+its corner's libraries loaded, because with several corners loaded the fast
+model takes the slow clock-to-output. Every session reads the same
+parasitics, which the SS session extracts from the routed layout. The models
+are written in the functional mode from constraints without the driving cell,
+which would otherwise count into every arc, and with the block's derates (5%
+on cells and nets, 10% on the SRAMs), so the chip should not derate the
+``scu`` cell again. Each arc has a late group and an early group, the early
+one marked with an ``sdf_cond`` of ``1'b1``.
+
+======================  ============  ===============================================  ========================  =======  ==============================
+view                    corner, mode  made by                                          built file                size     committed copy
+======================  ============  ===============================================  ========================  =======  ==============================
+GDS                     \-            merge of the final DEF with the kit's cell       ``scu.gds``               126 MB   no
+                                      layouts (``flow/gds.py``), SRAMs as empty cells
+abstract (LEF)          \-            ``write_abstract_lef`` in ``flow/views.tcl``,    ``scu.lef``               1.4 MB   ``views/scu.lef``
+                                      M1 to M7 blocked over the die
+timing model (Liberty)  SS, func      ``write_timing_model``, one corner a session     ``scu_ss.lib``            869 kB   ``views/scu_ss.lib``
+timing model (Liberty)  TT, func      as above                                         ``scu_tt.lib``            867 kB   ``views/scu_tt.lib``
+timing model (Liberty)  FF, func      as above                                         ``scu_ff.lib``            868 kB   ``views/scu_ff.lib``
+netlist (Verilog)       \-            routed and scan-inserted, fill and taps left     ``scu.v``                 18 MB    no
+                                      out (``flow/final.tcl``)
+parasitics (SPEF)       SS, TT, FF    one extraction of the routed layout              ``scu.spef``              93 MB    no
+constraints (SDC)       func          ``constraints/scu_func.sdc`` with the            ``scu_func.sdc``          4 kB     no
+                                      reference pins written in
+constraints (SDC)       shift         ``constraints/scu_shift.sdc``, likewise          ``scu_shift.sdc``         4 kB     no
+pin order               \-            ``flow/handoff.tcl``                             ``scu_pins.csv``          15 kB    ``views/scu_pins.csv``
+scan chain list         shift         ``flow/handoff.tcl``                             ``scu_scan_chains.csv``   742 B    ``views/scu_scan_chains.csv``
+scan cell order         shift         ``flow/handoff.tcl``                             ``scu_scan_cells.csv``    949 kB   no
+======================  ============  ===============================================  ========================  =======  ==============================
+
+The block's constraints find the register at the mean clock arrival by
+procedures of the sign-off command (``at_mean_arrival``). Integration has no
+copy of them, so the hand-off constraints name the register that those
+procedures pick on this layout at SS, as a ``-reference_pin``, in their place.
+Read with the netlist and the parasitics of the reference layout in a
+scratch session at SS, they gave the same worst slack as the block's own
+constraints (func 95.45 ps setup and 37.68 ps hold, shift 693.68 ps setup).
+For timing the block flat inside the chip, its exceptions (the bounds between
+``clk`` and ``hclk`` and from the reset pins) must be given with the
+instance's path in front.
+
+The sizes are those of the reference layout, the layout of commit f39e97b
+(run flow-5) that passed sign-off run 4, and will change when the layout is
+rebuilt. After a new layout, ``make views`` and then ``make update-views``
+copy the six committed views into ``views/``. Each file starts with a line
+that says it is generated by ``make views``. With the same layout, the views
+came out byte for byte the same in every run on 4 and 2 threads. More
+threads, such as the default ``FLOW_THREADS`` of 8, were not tried. The three sessions and the lists took 27 s on 4
+threads on a quiet machine and 51 s on 2 threads on a loaded one, in at most
+1.4 GB.
+
+Checks of the views
+-------------------
+
+``flow/handoff.tcl`` stops ``make views`` when a view does not match the
+layout:
+
+* the abstract must cover each of the layout's routing blockages on its layer,
+  and the layout must block the keep-out on M1 to M9;
+* every pin of the layout must be in the abstract with the same shapes on the
+  same layers, and the supply pins must be power and ground pins on M9 alone;
+* every chain must trace back from ``scan_out`` to its ``scan_in`` through
+  flip-flops, buffers and inverters only, on one clock, and every scan
+  flip-flop must lie in exactly one chain.
+
+``flow/views.tcl`` stops when the constraints lack one of the three lines
+that it replaces, or when the register it names does not resolve to one pin.
+Each check was seen to fail on a damaged input in a scratch folder:
+
+====================================================  ==============================================================
+damaged input                                         message
+====================================================  ==============================================================
+abstract without its M5 rectangle over the keep-out   ``the abstract leaves the blockage 91.584 108.900 127.584
+                                                      144.900 on M5 open``
+abstract with the VDD pin moved to M8                 ``supply pin VDD is not a POWER pin on M9 alone in the
+                                                      abstract``
+layout with one SI pin of chain 0 on an open net      ``chain 0 has no driver on net broken_scan_net``
+functional constraints with one line reformatted      ``constraints/scu_func.sdc has 2 of the 3 lines that read
+                                                      the sign-off procedures``
+====================================================  ==============================================================
+
+Sign-off compares the six committed views with those built (``[[rebuilt]]``
+in ``signoff/scu.toml``). On a copy of that configuration pointed at the
+views built from the reference layout, ``signoff run ... --only rebuilt``
+passed 6 of 6. Pointed at a scratch copy of ``views/`` with the SS minimum
+period raised from 845.55 to 870 ps, the VDD and VSS pins moved to M8 and one
+chain's length changed, it failed 3 of 6, with ``1 entries differ ...
+(870.00000 against 845.55115)`` for the model and ``differs from`` for the
+other two. A built file that is missing is reported as an error.
