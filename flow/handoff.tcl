@@ -108,7 +108,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   lappend pins [list {*}$key [$bterm getName] [string tolower [$bterm getIoType]] $edge \
-    [[[lindex [$bterm getBPins] 0] getBoxes] getTechLayer] $x $y $path]
+    [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] $x $y $path]
 }
 set pin_file [open $views_dir/scu_pins.csv w]
 puts $pin_file $header
