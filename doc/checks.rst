@@ -17,8 +17,8 @@ target             reads                                        passes when
 ``check-scan``     routed netlist, chain list, the kit's cell   every chain returns its input after exactly its
                    models                                       length in cycles, inverted for odd lengths
 ``check-xprop``    RTL and routed netlist                       no control output is unknown after both resets
-``check-targets``  the routed stage's summaries at the slow     skew, insertion delay, SLVT share and hold buffer
-                   and fast corners                             area are within the budgets of the plan
+``check-targets``  the final layout's summaries at the slow     skew, insertion delay, SLVT share and hold buffer
+                   and fast corners, on sign-off's extraction   area are within the budgets of the plan
 =================  ===========================================  ===================================================
 
 Scan shift
@@ -90,27 +90,35 @@ mid-traffic is the testbench's work.
 Clock tree, threshold mix and hold buffers
 ------------------------------------------
 
-``check-targets`` reads ``build/flow/reports/final.slow.summary.rpt`` and
-``final.fast.summary.rpt``, which the layout flow writes from the extracted
-routed design in the functional mode. ``TARGETS_STAGE`` names another stage.
-At each corner it holds these figures to the budgets of the plan:
+``check-targets`` reads ``build/flow/reports/final-signoff.slow.summary.rpt``
+and ``final-signoff.fast.summary.rpt``. The layout flow writes them from the
+final layout in the functional mode, one corner a session, with the
+parasitics that sign-off extracted from the same layout
+(``build/signoff/scu/parasitics/SS.spef``, used at both corners as sign-off
+uses it). The report refuses a parasitics file older than the final DEF, so
+sign-off must have run on the layout first. ``TARGETS_STAGE`` names another
+stage's summaries, timed on the flow's own extraction. At each corner the
+check holds these figures to the budgets of the plan:
 
 =======================  ============================================================
 figure                   as the report measures it
 =======================  ============================================================
 clock skew               latest less earliest late arrival at the flip-flops and SRAM
-                         clock pins of ``clk``
-insertion delay          latest of those arrivals, from the ``clk`` port
+                         clock pins of one clock
+insertion delay          latest of those arrivals, from the clock's port
 SLVT share               SLVT cells over standard cells, without taps, fill and decaps
 hold buffer area         area of the cells that hold repair added, over standard cell
                          area
 =======================  ============================================================
 
-The report covers ``clk`` only, so the tree of ``hclk`` is not checked. A latency line of another clock is held to the same limits if
-the report gains one. The fakeram views have no internal clock delay, so the
-macros' clock pins count with a delay of zero inside the macro, and the SRAM
-timing is an estimate. Hold buffers are recognized by the instance names that
-repair gives them.
+Both clocks are measured, ``clk`` over the lanes' flip-flops and the SRAM
+clock pins and ``hclk`` over the register file, and a report without a
+latency line for each fails. Both are held to the same limits. The
+fakeram views have no internal clock delay, so the macros' clock pins count
+with a delay of zero inside the macro, and the SRAM timing is an estimate.
+Hold buffers are recognized by the instance names that repair gives them.
+The limit on insertion delay is the specification's 350 ps. The plan's own
+aim of 320 ps is given in the floorplan document.
 
 Running the checks
 ------------------
@@ -125,7 +133,7 @@ variable                  default                           used by
 ``SCAN_CHAINS``           ``build/flow/scan_chains.txt``    ``check-scan``
 ``XPROP_RTL``             ``rtl/*.sv``                      ``check-xprop-rtl``
 ``XPROP_NETLIST``         ``build/flow/final.v``            ``check-xprop-netlist``
-``TARGETS_STAGE``         ``final``                         ``check-targets``
+``TARGETS_STAGE``         ``final-signoff``                 ``check-targets``
 ``TARGETS_REPORTS``       ``build/flow/reports``            ``check-targets``
 ``SIM_THREADS``           4                                 both simulations
 ========================  ================================  ================================
