@@ -53,28 +53,10 @@ proc read_stage {stage corner_list {sdc ""}} {
   read_flow_sdc $sdc
 }
 
-# The technology LEF gives the cuts no resistance, so the extractor would
-# count none. They take the platform's figures for its wire estimates.
-proc set_cut_resistance {} {
-  global platform_dir
-  set handle [open $platform_dir/setRC.tcl]
-  set text [read $handle]
-  close $handle
-  set cuts 0
-  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)$} $text] {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    incr cuts
-  }
-  if {$cuts == 0} {
-    error "no cut resistance found in $platform_dir/setRC.tcl"
-  }
-}
-
 # Extracts the routed wires and hands them to the timer by SPEF, the same
 # parasitics at every corner.
 proc extract_wires {name corner_list} {
   global platform_dir flow_dir
-  set_cut_resistance
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/$name.spef
   if {[llength $corner_list] > 1} {
