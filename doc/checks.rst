@@ -137,3 +137,57 @@ variable                  default                           used by
 ``TARGETS_REPORTS``       ``build/flow/reports``            ``check-targets``
 ``SIM_THREADS``           4                                 both simulations
 ========================  ================================  ================================
+
+Checks seen to fail
+-------------------
+
+Each check was run at commit ``1cd6c6e`` on the final layout of the last
+flow run (``final.v``, ``final.def`` and ``scan_chains.txt`` in
+``build/flow``) and passed there. ``check-scan`` gave ``PASS 16 chains, 19244
+cells, 1359 shift cycles``, both ``check-xprop`` runs gave ``PASS control
+outputs known at 4713 core and 2364 fabric samples after reset``, and
+``check-floorplan`` with ``CHECK_DEF=build/flow/final.def`` passed every
+item. Every check but ``check-xprop-rtl`` was then run on a copy of one
+input with one fault, pointed at it through the variable in the table. Every
+run in the table ended with a FAIL line and make exit status 2. The
+simulations wrote to ``CHECKS_DIR=build/check-faults/NAME``.
+``check-floorplan`` writes its log into ``FLOW_DIR``, so it was given
+``FLOW_DIR=build/check-faults/NAME`` as well. ``check-targets`` was not run
+again, and its row is the failure seen earlier at the same commit.
+
+=======================  ===============================================  ================================================
+check                    damaged input                                    FAIL line (shortened)
+=======================  ===============================================  ================================================
+``check-scan``           ``SCAN_NETLIST``, the SI connections of cells    ``check-scan: FAIL 1 of 16 chains``, after
+                         100 and 200 of chain 0 swapped                   ``scan chain 0: 1230 cells, 62 of 129 bits
+                                                                          wrong, output is the input after 1130 cycles``
+``check-xprop-netlist``  ``XPROP_NETLIST``, D of                          ``check-xprop-netlist: FAIL no end after 20 us,
+                         ``u_lane0.u_traceback.label_valid`` tied to its  1538 pairs taken, 0 labels``, after
+                         own QN                                           ``xprop unknown: label0_valid is x at 15476 ps``
+``check-xprop-netlist``  ``XPROP_NETLIST``, D of                          ``check-xprop-netlist: FAIL 4713 unknown control
+                         ``u_lane0.u_traceback.label_eof`` tied to its    outputs in 4713 core and 2364 fabric samples``
+                         own QN
+``check-floorplan``      ``CHECK_DEF``, ``u_lane0.u_labels.u_macro``      ``FAIL keep-out empty: 1 cells inside the
+                         moved 10 um west and 10 um north                 placement blockage``, ``FAIL macro grid``,
+                                                                          ``FAIL macro edges`` (-10.00 um to the north
+                                                                          core edge), ``FAIL macro pins``
+``check-targets``        slow-corner summary without the ``hclk``         ``check-targets: FAIL ... has no hclk latency
+                         latency line                                     line``
+=======================  ===============================================  ================================================
+
+The swap in the scan netlist closes the 100 cells between the two SI pins
+into a loop of their own, so chain 0 returns its input 100 cycles early.
+Tying D to QN makes the flip-flop toggle from its unknown start, so it stays
+unknown whatever its reset does.
+
+The verdicts of the two simulations give counts, and the chain or output at
+fault is named only on the lines printed above them. An unknown
+``label0_valid`` also stalls lane 0, so that run ends on the 20 us limit and
+its verdict reports the time-out instead of the unknown samples.
+
+One weakness was found. ``check-floorplan`` passed a copy of ``final.def``
+in which ``u_lane0.u_stats1.u_macro`` was moved 23.004 um west, on the site
+grid and the M4 tracks, so that it overlaps ``u_lane0.u_stats0.u_macro`` by
+7.0 um. Each macro is held to the grid, the core edges, its halo and the
+keep-out, but not to the other macros, their halos or the standard cells, so
+an overlap of macros is not found by this check.
