@@ -185,9 +185,11 @@ fault is named only on the lines printed above them. An unknown
 ``label0_valid`` also stalls lane 0, so that run ends on the 20 us limit and
 its verdict reports the time-out instead of the unknown samples.
 
-One weakness was found. ``check-floorplan`` passed a copy of ``final.def``
-in which ``u_lane0.u_stats1.u_macro`` was moved 23.004 um west, on the site
-grid and the M4 tracks, so that it overlaps ``u_lane0.u_stats0.u_macro`` by
-7.0 um. Each macro is held to the grid, the core edges, its halo and the
-keep-out, but not to the other macros, their halos or the standard cells, so
-an overlap of macros is not found by this check.
+A copy of ``final.def`` in which ``u_lane0.u_stats1.u_macro`` was moved
+23.004 um west, on the site grid and the M4 tracks, so that it overlaps
+``u_lane0.u_stats0.u_macro`` by 7.0 um, passed ``check-floorplan`` at commit
+``1cd6c6e``, because each macro was held only to the grid, the core edges, its
+halo and the keep-out. The check now also compares every pair of macros, and
+on the same copy it prints ``FAIL macro overlap: overlapping:
+u_lane0.u_stats0.u_macro and u_lane0.u_stats1.u_macro``. Overlaps of a macro
+with standard cells are left to sign-off's placement check.

@@ -146,6 +146,20 @@ foreach macro $macros {
   check "macro pins" [expr {($pin_y - $m4_first) % $m4_pitch == 0}] "$name has its pins on M4 tracks"
 }
 
+# macros apart
+set overlaps {}
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      lappend overlaps "[$first getName] and [$second getName]"
+    }
+  }
+}
+check "macro overlap" [expr {[llength $overlaps] == 0}] \
+  [expr {[llength $overlaps] == 0 ? "no two macros overlap" : "overlapping: [join $overlaps {, }]"}]
+
 # pins
 proc pin_place {bterm} {
   global die
