@@ -4,22 +4,25 @@ Own checks
 Sign-off judges the function, timing, layout and power of the seam cutter but
 does not shift the scan chains, look for unknown outputs after reset, or
 measure the clock tree, threshold mix and hold buffer targets of the plan.
-Three checks of the project cover these. Each is a make target in
-``scripts/checks.mk``, prints one line that starts with its name and PASS or
+Four checks of the project cover these and the floorplan. Each is a make
+target (``check-floorplan`` in ``flow/flow.mk``, the others in
+``scripts/checks.mk``), prints one line that starts with its name and PASS or
 FAIL with its figures, and exits non-zero on a failure. A missing tool, file or
 report line, or a line that cannot be parsed, is a failure. The simulations
 use the four-state simulator, whose command lines stand in ``tools/sim.mk``,
 and write to ``build/checks/``.
 
-=================  ===========================================  ===================================================
-target             reads                                        passes when
-=================  ===========================================  ===================================================
-``check-scan``     routed netlist, chain list, the kit's cell   every chain returns its input after exactly its
-                   models                                       length in cycles, inverted for odd lengths
-``check-xprop``    RTL and routed netlist                       no control output is unknown after both resets
-``check-targets``  the final layout's summaries at the slow     skew, insertion delay, SLVT share and hold buffer
-                   and fast corners, on sign-off's extraction   area are within the budgets of the plan
-=================  ===========================================  ===================================================
+===================  ===========================================  ===================================================
+target               reads                                        passes when
+===================  ===========================================  ===================================================
+``check-scan``       routed netlist, chain list, the kit's cell   every chain returns its input after exactly its
+                     models                                       length in cycles, inverted for odd lengths
+``check-xprop``      RTL and routed netlist                       no control output is unknown after both resets
+``check-targets``    the final layout's summaries at the slow     skew, insertion delay, SLVT share and hold buffer
+                     and fast corners, on sign-off's extraction   area are within the budgets of the plan
+``check-floorplan``  a placed or routed DEF (``CHECK_DEF``)       outline, keep-out, macros, pins, layers and scan
+                                                                  chains are as the floorplan document gives them
+===================  ===========================================  ===================================================
 
 Scan shift
 ----------
@@ -120,6 +123,31 @@ Hold buffers are recognized by the instance names that repair gives them.
 The limit on insertion delay is the specification's 350 ps. The plan's own
 aim of 320 ps is given in the floorplan document.
 
+Floorplan
+---------
+
+``check-floorplan`` reads a DEF (``CHECK_DEF``, the placed DEF by default and
+the final DEF after sign-off) with the settings of the floorplan and scan
+stages, and prints one line for each item:
+
+=======================  ============================================================
+item                     passes when
+=======================  ============================================================
+die grid, core grid      the die lies on the manufacturing grid and the core is whole
+                         sites and rows
+keep-out                 the blockage is in place for placement and for routing on M1
+                         to M9, and no cell lies inside it
+macros                   16 macros, each in a legal orientation, with its halo, on the
+                         grid, flush with a core edge or 14 um from it, pins on M4
+                         tracks, and no two overlapping
+pins                     pixels on the west edge, labels on the east, the rest south,
+                         none north, each lane south of the one before, layers M2 to M7
+routing layers           signals on M2 to M7, clocks within M2 to M7, no signal wire
+                         on M1, M8 or M9
+scan chains              16 chains over every scan flip-flop, none mixing clocks,
+                         shared between the domains by flop count
+=======================  ============================================================
+
 Running the checks
 ------------------
 
@@ -135,6 +163,8 @@ variable                  default                           used by
 ``XPROP_NETLIST``         ``build/flow/final.v``            ``check-xprop-netlist``
 ``TARGETS_STAGE``         ``final-signoff``                 ``check-targets``
 ``TARGETS_REPORTS``       ``build/flow/reports``            ``check-targets``
+``CHECK_DEF``             ``build/flow/place.def``          ``check-floorplan``
+``CHECKS_DIR``            ``build/checks``                  both simulations
 ``SIM_THREADS``           4                                 both simulations
 ========================  ================================  ================================
 

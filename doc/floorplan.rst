@@ -16,36 +16,41 @@ Outline
 
 The die is sized for 53% utilization of the core, counting the standard
 cells after scan insertion, the taps and the macros, with an aspect ratio of
-about 1.3. The figures come from the first synthesis at ``SEAM_POSITIONS`` =
-48.
+about 1.3. The figures come from the synthesis of the frozen RTL at
+``SEAM_POSITIONS`` = 32, the value that is built (``make synth``, 73,236
+logic cells and 19,244 flip-flops).
 
 ======================================  ============
 item                                    area (um2)
 ======================================  ============
-standard cells from synthesis           10,773
-growth from scan (19,004 flip-flops)    1,385
+standard cells from synthesis           10,625
+growth from scan (19,244 flip-flops)    1,403
 taps and end caps                       375
 macros, 12 x 16.72 x 84 um              16,854
 macros, 4 x 20.33 x 166.6 um            13,548
-total                                   42,935
-core at 53%                             81,010
+total                                   42,805
+core at 53%                             80,764
 ======================================  ============
 
 Each flip-flop grows by 0.0729 um2 when it becomes its scan twin (SDFHx1 for
-DFFHQNx1). A core of 81,010 um2 at 1.3:1 is 324.5 x 249.6 um. The core is
-rounded to whole sites (0.054 um) and rows (0.27 um), and the number of rows is
-made 4 more than a multiple of 8. That puts the top edge of the core 0.024 um
-above a multiple of the M4 track pitch (0.048 um), so that a macro mirrored
-about x and flush with the north edge has its pins on M4 tracks, as one flush
-with the south edge has unmirrored. The core is 6,008 sites by 924 rows,
-324.432 x 249.48 um, and the die adds 2.16 um on each side for the pins and
-the end caps.
+DFFHQNx1). A core of 80,764 um2 at 1.3:1 is 324.0 x 249.3 um. The core is
+rounded up to whole sites (0.054 um) and rows (0.27 um), and the number of
+rows is made 4 more than a multiple of 8. That puts the top edge of the core
+0.024 um above a multiple of the M4 track pitch (0.048 um), so that a macro
+mirrored about x and flush with the north edge has its pins on M4 tracks, as
+one flush with the south edge has unmirrored. The core is 6,008 sites by 924
+rows, 324.432 x 249.48 um (80,939 um2), and the die adds 2.16 um on each side
+for the pins and the end caps. This outline was frozen with the RTL from the
+first synthesis at 48 positions, whose cells asked for a core of 81,010 um2,
+so it is 8 sites wider than the 32-position figures need. It holds them at
+52.9%, and its die area is a goal of the specification's limits (at most
+83,438 um2).
 
 =====================  ==========================
 die                    328.752 x 253.8 um
 core                   324.432 x 249.48 um
 aspect ratio (die)     1.295
-utilization            53.0% after scan
+utilization            52.9% after scan
 =====================  ==========================
 
 TSV keep-out
@@ -186,15 +191,24 @@ Clock tree
 ----------
 
 Each lane has one clock gate in the RTL, and its flip-flops spread over the
-die from the pixel column to the label column. The gate is therefore copied
-for every region of at most 288 flip-flops and 96 um, and every copy takes
-the same clock, enable and test enable. Below each copy, leaf buffers
-(BUFx6f) drive groups of at most 30 flip-flops within 24 um, and where a copy
-has more than eight leaves, branch buffers (BUFx12f) drive groups of leaves.
-No flip-flop is more than two buffers below its gate. The gates, copies and
-all clock buffers are LVT. The tree builder then makes the trunk from
-``clk`` to the gate copies and the ungated flip-flops, and from ``hclk`` to
-the register file, with a bound of 60 ps on its own skew.
+die from the pixel column to the label column. The flip-flops of a lane are
+grouped by location under leaf buffers (BUFx6f, at most 30 flip-flops within
+24 um), and the leaves under copies of the gate (ICGx5, at most eight leaves
+within 64 um). Every copy takes the same clock, enable and test enable and
+stands at the centre of its leaves. A gated flip-flop is therefore exactly
+two cells below the trunk, whatever its place. The tree builder then makes
+the trunk from ``clk`` to the gate copies and the ungated flip-flops, and
+from ``hclk`` to the register file, with a bound of 60 ps on its own skew.
+Every cell of the tree, the gates included, is SLVT.
+
+The specification allows an insertion delay of 350 ps from ``clk`` at SS.
+The plan aims at 320 ps on sign-off's extraction of the routed layout, for
+two reasons. The setup check loses the late and early derates on the part of
+the tree that launch and capture do not share, which grows with the tree,
+and hold repair and the ECO stage move leaves after the tree is built. A
+tree built from LVT cells with a branch buffer level under the gate copies
+reached 350 ps on sign-off's extraction, with nine stages of 30 to 49 ps each
+from the port to a flip-flop (``runs/clock-tree.rst``).
 
 The SRAM clock pins are taken off the tree while it is built. Afterwards
 each gets its own leaf driver beside its clock pin, fed from the net that

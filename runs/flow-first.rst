@@ -38,14 +38,14 @@ every switching port gets its own buffer, which repair may not remove.
 Results
 -------
 
-=====================================  ============  ============
-48 positions, routed and extracted     slow          fast
-=====================================  ============  ============
-worst setup slack                      +51.5 ps      +260 ps
-worst hold slack                       +38.7 ps      +14.0 ps
-clock insertion delay                  298 to 340 ps 178 to 213 ps
-clock skew                             42 ps         35 ps
-=====================================  ============  ============
+=====================================  ==============  ==============
+48 positions, routed and extracted     slow            fast
+=====================================  ==============  ==============
+worst setup slack                      +51.5 ps        +260 ps
+worst hold slack                       +38.7 ps        +14.0 ps
+clock insertion delay                  298 to 340 ps   178 to 213 ps
+clock skew                             42 ps           35 ps
+=====================================  ==============  ==============
 
 Placed worst setup slack was +11.6 ps at the slow corner, on the traceback
 position loop (the survivor bit select feeding the next position), the seam

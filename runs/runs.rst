@@ -9,21 +9,29 @@ Area is the standard-cell and macro area of the stage. Overflow is that of
 global routing, DRC the detailed router's count. Records of the runs that
 decided something are listed below the table.
 
-==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
-run         commit      positions  stage     WNS      hold (slow / fast)   TNS       DRC    area (um2)   record
-==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
-synth-1     b47f8c1     32/48/64   synthesis -102 ps  \-                   -46.7 ns  \-     40,471 (32)  synth-first.rst
-flow-1      (48 pos.)   48         routed    +51.5    +38.7 / +14.0        0         0      44,878       flow-first.rst
-flow-2      19c97ca     32         routed    +48.3    +35.4 / +14.1        0         0      44,541       \-
-flow-3      f182950     32         routed    +59.9    +38.0 / +14.0        0         0      44,503       signoff-first.rst
-flow-4      c5f34c8     32         routed    +60.2    +34.6 / +14.1        0         0      44,594       signoff-first.rst
-flow-5      f39e97b     32         routed    +95.4    +37.7 / +15.0        0         0      44,601       signoff-first.rst
-sram-1      f39e97b     32         routed    +331.8   +96.2 / +17.7        0         \-     \-           sram-paths.rst
-==========  ==========  =========  ========  =======  ===================  ========  =====  ===========  ==============================
+==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
+run         commit      positions  stage      WNS      hold (slow / fast)   TNS       DRC    area (um2)   record
+==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
+synth-1     b47f8c1     32/48/64   synthesis  -102 ps  \-                   -46.7 ns  \-     40,471 (32)  synth-first.rst
+flow-1      (48 pos.)   48         routed     +51.5    +38.7 / +14.0        0         0      44,878       flow-first.rst
+flow-2      19c97ca     32         routed     +48.3    +35.4 / +14.1        0         0      44,541       \-
+flow-3      f182950     32         routed     +59.9    +38.0 / +14.0        0         0      44,503       signoff-first.rst
+flow-4      c5f34c8     32         routed     +60.2    +34.6 / +14.1        0         0      44,594       signoff-first.rst
+flow-5      f39e97b     32         routed     +95.4    +37.7 / +15.0        0         0      44,601       signoff-first.rst
+sram-1      f39e97b     32         routed     +331.8   +96.2 / +17.7        0         \-     \-           sram-paths.rst
+ct-a        (trial)     32         routed     +27.1    +36.5 / +14.5        0         0      44,449       clock-tree.rst
+ct-b        (trial)     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       clock-tree.rst
+ct-c        (trial)     32         routed     +44.7    +41.0 / +14.7        0         0      44,683       clock-tree.rst
+ct-d        (trial)     32         routed     +44.3    +41.0 / +14.4        0         0      44,410       clock-tree.rst
+flow-6      ec55f38     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       clock-tree.rst
+==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
 at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 (flow-3), against the plan's bound of -47 ps.
+
+Runs ct-a to ct-d are trials of the clock tree from the placement of the
+commit after it (ddfafc3), each with the settings that its record gives.
 
 Run sram-1 times only the paths into and out of the SRAMs of the flow-5
 layout, on sign-off's extraction of it.
@@ -37,5 +45,7 @@ Records:
 * ``mutants-reading.rst``: the mutant check's reading of the RTL and the
   survivors.
 * ``signoff-first.rst``: the first full sign-off runs.
+* ``clock-tree.rst``: the clock tree's insertion delay, its trials and the
+  tree built since flow-6.
 * ``sram-paths.rst``: the worst setup and hold paths into and out of each
   SRAM role at SS and FF.

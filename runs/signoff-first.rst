@@ -65,23 +65,23 @@ layout of that commit the electrical check passed 19 of 19 before the whole
 run was repeated. The third run was stopped once its electrical result was
 known.
 
-=================================  ===================  ==================
-figure (run 2)                     value                limit
-=================================  ===================  ==================
-setup slack, func SS / TT / FF     +63.2 / +215 / +277  0
-setup slack, shift SS              +690 ps              0
-hold slack, SS / TT / FF           +37.9 / +23.9 / +13.9  0
-clock latency, SS                  284 ps               350 ps (plan)
-clock skew                         35 ps                80 ps (plan)
-clock slew at TT                   30.6 ps              60 ps
-port skew                          19 ps                30 ps
-IR drop                            1.62% (11.3 mV)      2%
-power (workload)                   160.7 mW             \-
-DRC, router violations             0, 0                 0
-mutants, all / control             86.7% / 80%          85% / 70%
-coverage, lines / branches         100% / 99.6%         90%
-bench_pairs_per_cycle              3.9996               3.99
-=================================  ===================  ==================
+=================================  =======================  ==================
+figure (run 2)                     value                    limit
+=================================  =======================  ==================
+setup slack, func SS / TT / FF     +63.2 / +215 / +277      0
+setup slack, shift SS              +690 ps                  0
+hold slack, SS / TT / FF           +37.9 / +23.9 / +13.9    0
+clock latency, SS                  284 ps                   350 ps (plan)
+clock skew                         35 ps                    80 ps (plan)
+clock slew at TT                   30.6 ps                  60 ps
+port skew                          19 ps                    30 ps
+IR drop                            1.62% (11.3 mV)          2%
+power (workload)                   160.7 mW                 \-
+DRC, router violations             0, 0                     0
+mutants, all / control             86.7% / 80%              85% / 70%
+coverage, lines / branches         100% / 99.6%             90%
+bench_pairs_per_cycle              3.9996                   3.99
+=================================  =======================  ==================
 
 SRAM paths rest on typical-only views with a 10% derate, so every slack
 through an SRAM is an estimate. Power is 120 mW of SRAM power at the
@@ -95,23 +95,23 @@ with ``SIGNOFF PASS scu: 28 passed`` (frozen, antenna, rebuilt, levels and
 faults had nothing to judge) in 30 minutes on 15 cores. Its main figures were
 recorded with ``--record`` in ``runs/signoff.csv``.
 
-=================================  =======================  ==================
-figure (run 4)                     value                    limit
-=================================  =======================  ==================
-setup slack, func SS / TT / FF     +104.5 / +228.1 / +283.9 ps  0
-setup slack, shift SS              +704.8 ps                0
-hold slack, SS / FF                +37.9 / +14.6 ps         0
-clock latency (sign-off, SS)       303 ps                   \-
-clock skew (sign-off)              42.5 ps                  \-
-clock slew at TT                   28.8 ps                  60 ps
-port skew                          22.6 ps                  30 ps
-IR drop                            1.60% (11.2 mV)          2%
-power (workload)                   161.0 mW                 \-
-DRC, router violations             0, 0                     0
-mutants, all / control             86.7% / 80%              85% / 70%
-coverage, lines / branches         100% / 99.6%             90%
-bench_pairs_per_cycle              3.9996                   3.99
-=================================  =======================  ==================
+=================================  =============================  ==================
+figure (run 4)                     value                          limit
+=================================  =============================  ==================
+setup slack, func SS / TT / FF     +104.5 / +228.1 / +283.9 ps    0
+setup slack, shift SS              +704.8 ps                      0
+hold slack, SS / FF                +37.9 / +14.6 ps               0
+clock latency (sign-off, SS)       303 ps                         \-
+clock skew (sign-off)              42.5 ps                        \-
+clock slew at TT                   28.8 ps                        60 ps
+port skew                          22.6 ps                        30 ps
+IR drop                            1.60% (11.2 mV)                2%
+power (workload)                   161.0 mW                       \-
+DRC, router violations             0, 0                           0
+mutants, all / control             86.7% / 80%                    85% / 70%
+coverage, lines / branches         100% / 99.6%                   90%
+bench_pairs_per_cycle              3.9996                         3.99
+=================================  =============================  ==================
 
 The project's own checks on the same layout: skew 43.1 ps (SS) and 31.2 ps
 (FF), insertion delay 344.4 ps (SS) and 213.7 ps (FF) against 350 ps, SLVT
