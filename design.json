@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -7,7 +7,8 @@ module scu_tb;
   localparam int COLUMNS = 1536;
   localparam int ROW_TIME = 1536;
   localparam int ROW_LIMIT = 96;
-  localparam int CASE_WORDS = 1 << 16;
+  localparam int MAX_ROWS = 4320;
+  localparam int CASE_WORDS = 1 << 17;
   localparam int MAX_NODES = 512;
   localparam int MAX_FRAMES = 64;
   localparam int RESULT_SLOTS = 1024;
@@ -229,9 +230,13 @@ module scu_tb;
   endfunction
 
   task automatic load_case();
+    string folder;
     string path;
     int position;
-    path = {"tests/cases/", test_name, ".hex"};
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    path = {folder, "/", test_name, ".hex"};
     for (int index = 0; index < CASE_WORDS; index++) begin
       case_word[index] = '0;
     end
@@ -422,7 +427,7 @@ module scu_tb;
   int max_outstanding [LANES];
   int frame_rows_done [LANES][MAX_FRAMES];
   realtime sof_time [LANES][MAX_FRAMES];
-  int row_end_cycle [LANES][2][512];
+  int row_end_cycle [LANES][2][MAX_ROWS];
   int frame_end_cycle [LANES][2];
   longint pairs_taken = 0;
   int first_pair_cycle = -1;
@@ -630,6 +635,7 @@ module scu_tb;
   logic [7:0] label_waiting_word [LANES];
   int label_offer_cycle [LANES];
   bit check_latency = 1'b0;
+  int latency_longest = 0;
 
   // expected label tree walk
   // A candidate is a node of the tree and the position of its next label. Once all
@@ -966,6 +972,9 @@ module scu_tb;
     row = matched_row[lane];
     height = frame_height(lane, frame);
     offered = label_offer_cycle[lane] < 0 ? cycle : label_offer_cycle[lane];
+    if (offered - row_end_cycle[lane][frame % 2][row] > latency_longest) begin
+      latency_longest = offered - row_end_cycle[lane][frame % 2][row];
+    end
     if (offered - row_end_cycle[lane][frame % 2][row] > 65 * ROW_TIME) begin
       fail($sformatf("lane %0d frame %0d row %0d: label offered %0d cycles after its row", lane, frame, row,
                      offered - row_end_cycle[lane][frame % 2][row]));
@@ -1582,6 +1591,7 @@ module scu_tb;
       end
     end
     $display("FIGURE pairs_per_cycle %0.4f", real'(pairs_taken) / real'(last_pair_cycle - first_pair_cycle + 1));
+    $display("FIGURE label_latency_rows %0.2f", real'(latency_longest) / real'(ROW_TIME));
   endtask
 
   task automatic run_commit_frames();
@@ -1620,12 +1630,7 @@ module scu_tb;
         stall_lane(lane);
       join_none
     end
-    fork
-      forever begin
-        wait_clk(ROW_TIME * (1 + $urandom % 4));
-        hold_ready(3, $urandom % 2000);
-      end
-    join_none
+    random_stalls(3);
     program_config(0, 4'hF);
     set_go_all(0);
     wait_all_passed(0, param(1), 0);
@@ -1633,10 +1638,102 @@ module scu_tb;
     set_go_all(2);
     wait_all_done();
     for (int k = 0; k < 3; k++) begin
-      if (max_outstanding[k] != ROW_LIMIT) begin
-        fail($sformatf("lane %0d: held back at %0d rows ahead of its labels, expected %0d", k, max_outstanding[k],
-                       ROW_LIMIT));
+      expect_row_limit(k);
+    end
+  endtask
+
+  // label_ready low for a number of cycles, once the driver has passed a row or once
+  // the lane has sent a number of labels, in the order given for each lane
+  task automatic stall_entries(input int lane, input int first);
+    int frame;
+    int row;
+    int labels;
+    int length;
+    for (int entry = 0; entry < param(first); entry++) begin
+      if (param(first + 1 + 5 * entry) == lane) begin
+        frame = param(first + 2 + 5 * entry);
+        row = param(first + 3 + 5 * entry);
+        labels = param(first + 4 + 5 * entry);
+        length = param(first + 5 + 5 * entry);
+        if (labels >= 0) begin
+          while (labels_sent[lane] < labels) begin
+            @(posedge clk);
+          end
+        end else begin
+          wait_passed(lane, frame, row, 0);
+        end
+        hold_ready(lane, length);
       end
+    end
+  endtask
+
+  task automatic stall_plan(input int first);
+    if (word(4) <= first) begin
+      return;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      fork
+        automatic int lane = k;
+        stall_entries(lane, first);
+      join_none
+    end
+  endtask
+
+  task automatic random_stalls(input int lane);
+    fork
+      forever begin
+        wait_clk(ROW_TIME * (1 + $urandom % 4));
+        hold_ready(lane, $urandom % 2000);
+      end
+    join_none
+  endtask
+
+  // Frames of one configuration run back to back. The next configuration is committed
+  // once every lane has taken the last sof of the one before.
+  task automatic run_groups();
+    int frame;
+    int last;
+    frame = 0;
+    while (frame < plan_total[0]) begin
+      last = frame;
+      while (last + 1 < plan_total[0] && plan_field(0, last + 1, 6) == plan_field(0, frame, 6)) begin
+        last++;
+      end
+      if (frame > 0) begin
+        wait_all_passed(frame - 1, 1, 0);
+      end
+      program_config(plan_field(0, frame, 6), 4'hF);
+      set_go_all(last);
+      frame = last + 1;
+    end
+    wait_all_done();
+  endtask
+
+  task automatic expect_row_limit(input int lane);
+    if (max_outstanding[lane] != ROW_LIMIT) begin
+      fail($sformatf("lane %0d: held back at %0d rows ahead of its labels, expected %0d", lane,
+                     max_outstanding[lane], ROW_LIMIT));
+    end
+  endtask
+
+  task automatic run_label_wait();
+    gap_permille[1] = 100;
+    ready_permille_low[2] = 400;
+    random_stalls(2);
+    stall_plan(0);
+    run_groups();
+    expect_row_limit(0);
+    expect_row_limit(1);
+  endtask
+
+  task automatic run_long_stall();
+    ready_permille_low[3] = 400;
+    random_stalls(3);
+    stall_plan(0);
+    program_config(0, 4'hF);
+    wait_all_done();
+    for (int k = 0; k < 3; k++) begin
+      expect_row_limit(k);
     end
   endtask
 
@@ -1645,6 +1742,7 @@ module scu_tb;
     gap_permille[3] = 50;
     ready_permille_low[2] = 200;
     ready_permille_low[3] = 200;
+    stall_plan(0);
     program_config(0, 4'hF);
     wait_all_done();
   endtask
@@ -2237,12 +2335,17 @@ module scu_tb;
     bus_drain();
     core_reset_pulse(STATUS);
     poll_enable = 1'b1;
-    program_config(2, 4'hF);
+
+    // the tall frames after the reset come at full rate, to keep the run short
+    for (int k = 0; k < LANES; k++) begin
+      gap_permille[k] = 0;
+    end
+    program_config(plan_field(0, 8, 6), 4'hF);
     set_go_all(8);
     for (int k = 0; k < LANES; k++) begin
       wait_sent_frame(k, 10);
     end
-    program_config(1, 4'hF);
+    program_config(plan_field(0, 11, 6), 4'hF);
     set_go_all(11);
     wait_all_done();
   endtask
@@ -2328,7 +2431,7 @@ module scu_tb;
     initial_reset();
     poll_enable = test_name != "registers";
     case (test_name)
-      "workload": begin
+      "workload", "long_workload": begin
         check_latency = 1'b1;
         run_workload();
       end
@@ -2341,6 +2444,13 @@ module scu_tb;
       "commit": run_commit();
       "registers": run_registers();
       "previous_frame": run_previous_frame();
+      "long_label_wait": run_label_wait();
+      "long_stall": begin
+        // a stall of 300 row times can leave a single lane quiet for longer than the usual limit
+        quiet_limit = 400 * ROW_TIME;
+        run_long_stall();
+      end
+      "long_framing": run_framing();
       default: fail({"unknown test ", test_name});
     endcase
 

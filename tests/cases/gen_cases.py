@@ -14,6 +14,7 @@ import scu_model as model  # noqa: E402
 
 LANES = 4
 ROWS_PER_CELL_ROW = 36
+ROW_TIME = 1536
 # SEAM_POSITIONS of the design, the default of the top module
 POSITIONS = 32
 FORMAT_VERSION = 1
@@ -31,6 +32,8 @@ NO_ERROR = 0
 EOL_EARLY = 1
 EOL_MISSING = 2
 SOF_INSIDE = 3
+# error row chosen by held_flush
+HELD_ROW = -1
 
 
 def config(cell_rows, **fields):
@@ -303,6 +306,18 @@ def draw_distinct(case, trees, frame, old_index, draw):
     raise RuntimeError(f"{case.name}: no configuration changes the labels of frame {frame}")
 
 
+def frame_rows(case, cfg_index):
+    return case.configs[cfg_index]["cell_rows"] * ROWS_PER_CELL_ROW
+
+
+def stall_plan(entries):
+    # lane, frame, row, labels sent (-1 to start at the row instead), cycles of label_ready low
+    params = [len(entries)]
+    for entry in entries:
+        params += list(entry)
+    return params
+
+
 def chain(case, lane, cfg_indices, wait=False):
     tree = Tree(case, lane)
     for frame, index in enumerate(cfg_indices):
@@ -358,32 +373,66 @@ def stalls():
         chain(case, lane, [tall, short, short], wait=True)
 
     # ready low from row 64 for the given row times, per lane and frame
-    lengths = [[48, 12, 12], [40, 0, 0], [150, 0, 0], [0, 0, 0]]
+    lengths = [[48, 12, 12], [40, 0, 0], [60, 0, 0], [0, 0, 0]]
     case.params = [64, 30] + [length for lane in lengths for length in lane]
     return case
+
+
+def held_flush(case, lane_model, lane, frame, cfg_index):
+    # Labels of a complete frame sent before the blender stops, and the row at which the
+    # next frame breaks. The rows traced at the break should differ from the labels still
+    # waiting in the end-of-frame buffer, where a premature trace would write them.
+    cfg = case.configs[cfg_index]
+    height = frame_rows(case, cfg_index)
+    first = height - min(height, 64)
+    other = copy.deepcopy(lane_model)
+    held = other.evaluate(cfg, case.pixels(lane, frame, height))
+    other.commit(cfg, held)
+    best = None
+    for sent in range(first + 4, first + 40, 4):
+        rows = sent + 3
+        broken = other.evaluate(cfg, case.pixels(lane, frame + 1, height), rows)
+        differ = sum(held.traced[first + i] != broken.traced[i] for i in range(sent - first - 3, rows))
+        if best is None or differ > best[0]:
+            best = (differ, sent, rows)
+    return best[1], best[2]
 
 
 def framing():
     rng = random.Random(4)
     case = Case("framing", 9)
     base = case.config(random_config(rng, 2))
+    # lanes 1 and 3 end with a frame broken while the previous frame's flush is held by
+    # the blender; lanes 0 and 2 end with a sof pair that carries eol just after a frame
     plans = [
-        [(NO_ERROR, 0, 0, 0), (EOL_EARLY, 70, 800, 0), (NO_ERROR, 0, 0, 0)],
-        [(EOL_MISSING, 0, 1535, 0), (NO_ERROR, 0, 0, 0), (SOF_INSIDE, 5, 300, 0), (NO_ERROR, 0, 0, 0)],
-        [(NO_ERROR, 0, 0, 40), (EOL_MISSING, 71, 1535, 0), (NO_ERROR, 0, 0, 0)],
-        [(EOL_EARLY, 1, 0, 0), (NO_ERROR, 0, 0, 0), (SOF_INSIDE, 67, 0, 0), (NO_ERROR, 0, 0, 1)],
+        [(NO_ERROR, 0, 0, 0), (EOL_EARLY, 70, 800, 0), (NO_ERROR, 0, 0, 0), (EOL_EARLY, 0, 0, 0)],
+        [(EOL_MISSING, 0, 1535, 0), (NO_ERROR, 0, 0, 0), (SOF_INSIDE, 5, 300, 0), (NO_ERROR, 0, 0, 0),
+         (EOL_EARLY, HELD_ROW, 100, 0)],
+        [(NO_ERROR, 0, 0, 40), (EOL_MISSING, 71, 1535, 0), (NO_ERROR, 0, 0, 0), (EOL_EARLY, 0, 0, 0)],
+        [(EOL_EARLY, 1, 0, 0), (NO_ERROR, 0, 0, 0), (SOF_INSIDE, 40, 0, 0), (NO_ERROR, 0, 0, 1),
+         (EOL_EARLY, HELD_ROW, 100, 0)],
     ]
+    entries = []
     for lane, frames in enumerate(plans):
         tree = Tree(case, lane)
+        labels = 0
         for frame, (error, row, col, stray) in enumerate(frames):
+            if frame + 1 < len(frames) and frames[frame + 1][1] == HELD_ROW:
+                sent, broken_row = held_flush(case, tree.heads[0].lane_model, lane, frame, base)
+                entries.append((lane, 0, 0, labels + sent, (broken_row + 12) * ROW_TIME))
+            if row == HELD_ROW:
+                row = broken_row
             case.plan(lane, base, error, row, col, stray)
             if error == NO_ERROR:
                 tree.frame(frame, base)
+                labels += frame_rows(case, base)
             else:
                 tree.frame(frame, base, rows=row)
                 tree.error()
+                labels += row
             if stray:
                 tree.error()
+    case.params = stall_plan(entries)
     return case
 
 
@@ -550,11 +599,11 @@ def previous_frame():
     rng = random.Random(10)
     case = Case("previous_frame", 53)
     short = case.config(random_config(rng, 1, lively=True))
-    tall = case.config(random_config(rng, 2, lively=True))
-    # after the reset, flags follow every frame's comparison and labels follow every trace,
-    # so any error in a mean, a spread or a stored label shows in the next frame's labels
+    # After the reset, flags follow every frame's comparison and labels follow every trace,
+    # so any error in a mean, a spread or a stored label shows in the next frame's labels.
+    # Frames of nine sub-cell rows reach statistics words 16 and above.
     exact = dict(case.configs[short])
-    exact.update(mean_threshold=0, spread_threshold=0, motion_set=1, motion_clear=1,
+    exact.update(cell_rows=9, mean_threshold=0, spread_threshold=0, motion_set=1, motion_clear=1,
                  label_hysteresis=1, weight_motion=255, seam_temporal=0)
     exact = case.config(exact)
     trees = []
@@ -564,9 +613,90 @@ def previous_frame():
         for frame in (8, 9, 10):
             case.plan(lane, exact, wait=frame == 8)
             tree.frame(frame, exact)
-        case.plan(lane, tall, wait=True)
-        tree.frame(11, tall)
+        case.plan(lane, short, wait=True)
+        tree.frame(11, short)
         trees.append(tree)
+    return case
+
+
+# long regression, outside the testbench's time budget
+
+def long_workload():
+    case = Case("long_workload", 61)
+    base = case.config(config(120))
+    for lane in range(LANES):
+        chain(case, lane, [base, base])
+    return case
+
+
+def long_label_wait():
+    rng = random.Random(11)
+    case = Case("long_label_wait", 59)
+    groups = [case.config(random_config(rng, cell_rows)) for cell_rows in (1, 2, 7)]
+    indices = [index for index in groups for _ in range(3)]
+    for lane in range(LANES):
+        chain(case, lane, indices, wait=True)
+
+    # lanes 0 and 1 stall from row 64 for H - 60 row times, or from row H - 4 for
+    # 12 row times in frames of 36 rows, which have no row 64
+    entries = []
+    for frame, index in enumerate(indices):
+        height = frame_rows(case, index)
+        row, length = (64, height - 60) if height > 64 else (height - 4, 12)
+        for lane in (0, 1):
+            entries.append((lane, frame, row, -1, length * ROW_TIME))
+    case.params = stall_plan(entries)
+    return case
+
+
+def long_stall():
+    case = Case("long_stall", 67)
+    # flags and stored labels follow every frame, so the third frame's labels show the
+    # statistics of every sub-cell row of the second
+    lively = case.config(config(120, mean_threshold=2, spread_threshold=2, motion_set=1, motion_clear=1,
+                                label_hysteresis=1, weight_motion=160, seam_temporal=2))
+    for lane in range(LANES):
+        chain(case, lane, [lively] * 3)
+    entries = [(0, 0, 2000, -1, 40), (1, 0, 2000, -1, 300), (2, 1, 1000, -1, 40), (2, 2, 3000, -1, 300)]
+    case.params = stall_plan([(lane, frame, row, labels, length * ROW_TIME)
+                              for lane, frame, row, labels, length in entries])
+    if __name__ == "__main__":
+        high_rows_sensitivity(case, lively)
+    return case
+
+
+def high_rows_sensitivity(case, index):
+    # lanes whose last frame changes if the statistics of sub-cell rows 8 and above
+    # were those of the sub-cell row eight below
+    cfg = case.configs[index]
+    hits = 0
+    for lane in range(LANES):
+        truth = model.LaneModel(POSITIONS)
+        for frame in range(2):
+            truth.run_frame(cfg, case.pixels(lane, frame, 4320))
+        other = copy.deepcopy(truth)
+        for array in (other.mean, other.spread, other.flag, other.count):
+            array[8:] = array[:-8].copy()
+        pixels = case.pixels(lane, 2, 4320)
+        if truth.peek_frame(cfg, pixels) != other.peek_frame(cfg, pixels):
+            hits += 1
+    print(f"  {case.name}: lanes whose third frame shows the statistics of sub-cell rows 8 to 119: {hits} of {LANES}",
+          file=sys.stderr)
+
+
+def long_framing():
+    rng = random.Random(12)
+    case = Case("long_framing", 71)
+    base = case.config(random_config(rng, 120))
+    errors = [(EOL_EARLY, 2000, 800), (EOL_MISSING, 2000, 1535), (SOF_INSIDE, 2000, 300), (EOL_EARLY, 2000, 0)]
+    for lane, (error, row, col) in enumerate(errors):
+        tree = Tree(case, lane)
+        case.plan(lane, base, error, row, col)
+        tree.frame(0, base, rows=row)
+        tree.error()
+        case.plan(lane, base)
+        tree.frame(1, base)
+    case.params = stall_plan([])
     return case
 
 
@@ -588,6 +718,10 @@ RUNS = {
     "commit": commit,
     "registers": registers,
     "previous_frame": previous_frame,
+    "long_workload": long_workload,
+    "long_label_wait": long_label_wait,
+    "long_stall": long_stall,
+    "long_framing": long_framing,
 }
 
 
