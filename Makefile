@@ -9,6 +9,7 @@ all: ci
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include tests/long.mk
 
 # expected results from the reference model
 cases:
@@ -40,6 +41,7 @@ ci-floorplan: ci-flow
 signoff: synth final gds views
 	-signoff run $(CONFIG)
 	$(MAKE) checks
+	$(MAKE) long
 
 checks: check-scan check-xprop check-targets check-floorplan
 
