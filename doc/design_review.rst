@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below has a
 failing case that was worked through the plan, the fix now in the
 specification, and the test or run that covers it. A second reading of the
 plan added findings S1 to S5. Test names are runs of the testbench
-(``+test=NAME``) unless another check is named.
+(``+test=NAME``) unless another check is named. Runs whose names begin with
+``long_`` belong to the long regression (``make long``), which runs the
+review's cases at full size outside the bench's time budget.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +48,12 @@ plan added findings S1 to S5. Test names are runs of the testbench
      - With frames of 72 rows and a blender stall from row 64, row 4 of the next frame reads a label word that the traceback has not yet written.
      - moderate
      - The first pair of row *y* waits until the previous frame's label word for row *y* is written. The frame end traces min(*H*, 64) labels.
-     - ``stalls`` (blender stalled from row 64 for *H* - 60 row times, frames of 1 to 3 sub-cell rows)
+     - ``stalls`` (blender stalled from row 64 for *H* - 60 row times, frames of 1 to 3 sub-cell rows); ``long_label_wait`` (the same stalls in back-to-back frames of 1, 2 and 7 sub-cell rows, and random stalls)
    * - R7
      - A blender stall of 40 row times gives a label latency of 105 rows, and two rows in flight could overwrite survivor rows still needed.
      - moderate
      - The first pair of a row waits while the rows taken exceed the labels sent by 96.
-     - ``stalls`` (stalls of 40 and 150 row times; the 96-row bound is checked at the ports in every run)
+     - ``stalls`` (stalls of 40 and 60 row times; the 96-row bound is checked at the ports in every run); ``long_stall`` (stalls of 40 and 300 row times in frames of 4,320 rows)
    * - R8
      - Software writes ``Ws`` and then ``Wt`` two ``hclk`` cycles apart, and a ``sof`` between the two handshakes gives a frame with new ``Ws`` and old ``Wt``.
      - moderate
@@ -86,7 +88,7 @@ plan added findings S1 to S5. Test names are runs of the testbench
      - A framing error after 2,000 rows leaves about 65 accepted rows that never get a label, so the row limit hangs the next frame.
      - serious
      - The complete rows of an abandoned frame are flushed with ``eof`` on the last label, and the broken row leaves the row count.
-     - ``framing`` (an error at row 70 followed by normal frames, every error kind)
+     - ``framing`` (an error at row 70 followed by normal frames, every error kind); ``long_framing`` (an error after 2,000 rows of a frame of 4,320 rows, on every lane, followed by a full frame)
    * - S2
      - An enable committed during a disable flush with the blender stalled resets the lane and loses the remaining labels and the ``eof``.
      - moderate

@@ -37,9 +37,11 @@ owns the data phase, so the design sees wait states of other slaves. A
 background process reads counters and STATUS at random throughout most runs.
 
 A run is chosen with ``+test=NAME``. ``+seed=N`` seeds the random gaps,
-stalls and reset times, none of which changes the expected labels. The last
-line printed is ``BENCH PASS`` or ``BENCH FAIL`` with the reason, and a
-label mismatch names the lane, frame, row, expected label and seen label.
+stalls and reset times, none of which changes the expected labels.
+``+cases=DIR`` reads the expected results from another folder than
+``tests/cases``. The last line printed is ``BENCH PASS`` or ``BENCH FAIL``
+with the reason, and a label mismatch names the lane, frame, row, expected
+label and seen label.
 
 Expected results
 ----------------
@@ -127,15 +129,19 @@ Checks in every run
    * - counters at the end
      - FRAMES, LABELS, STALLS and ERRORS of every lane equal the counts seen at the ports (STALLS within 3 after a core reset)
    * - completion
-     - every lane reaches the last expected frame; a watchdog ends a run that stalls for 400,000 cycles or runs three times its expected length
+     - every lane reaches the last expected frame; a watchdog ends a run that stalls for 400,000 cycles (614,400 in long_stall, whose stalls last up to 300 row times) or runs three times its expected length
 
 Runs
 ----
 
-All runs use frames of 1 to 3 sub-cell rows, so the 36-row sub-cell and every
-rule of the flow control stay as at full height. The times are Verilator
-run times of the sign-off build, without the build, on a shared machine
-where they vary by up to a third with its load.
+The runs use frames of 1 to 3 sub-cell rows, so the 36-row sub-cell and every
+rule of the flow control stay as at full height. The exception is
+previous_frame, whose three frames after the reset have 9 sub-cell rows, so
+that statistics words 16 and above are written and read with a previous
+frame. Frames of full height are left to the long regression below. The
+times are Verilator run times of the sign-off build, without the build, from
+``signoff run signoff/scu.toml -j 4 --only lock,design,bench`` at commit
+1b99173 on an idle machine. Under load they grow by up to a third.
 
 .. list-table::
    :header-rows: 1
@@ -148,24 +154,24 @@ where they vary by up to a third with its load.
      - time
    * - workload
      - ``+test=workload``
-     - two back-to-back frames of 72 rows on every lane, a pair offered in every cycle and the blender always ready; every label within 65 row times of its row and the last 64 within two row times of the frame end; a ``sof`` waits at most 64 cycles; prints ``FIGURE pairs_per_cycle``
+     - two back-to-back frames of 72 rows on every lane, a pair offered in every cycle and the blender always ready; every label within 65 row times of its row and the last 64 within two row times of the frame end; a ``sof`` waits at most 64 cycles; prints ``FIGURE pairs_per_cycle`` and the longest label latency as ``FIGURE label_latency_rows``
      -
      - 1.0 s
    * - commit_frames
      - ``+test=commit_frames +seed=2``
      - seven back-to-back frames of 36 rows, every register but the height changed and committed at a random cycle of every frame, random valid gaps and random ``label_ready``; the box of the scene crosses sub-cell 0
      - R9, R13
-     - 2.3 s
+     - 2.1 s
    * - stalls
      - ``+test=stalls +seed=3``
-     - one frame of 108 rows then two back-to-back frames of 72; lane 0 has ``label_ready`` low from row 64 for H - 60 row times in every frame, lane 1 for 40 and lane 2 for 150 row times, lane 3 random stalls; lanes 0 to 2 must stop exactly at 96 rows and resume
+     - one frame of 108 rows then two back-to-back frames of 72; lane 0 has ``label_ready`` low from row 64 for H - 60 row times in every frame, lane 1 for 40 and lane 2 for 60 row times, lane 3 random stalls; lanes 0 to 2 must stop exactly at 96 rows and resume
      - R6, R7
-     - 2.7 s
+     - 2.1 s
    * - framing
      - ``+test=framing +seed=4``
-     - every kind of framing error: ``eol`` early (at row 70 of 72, and at column 0), column 1,535 without ``eol`` (in row 0 and in the last row), ``sof`` inside a frame (mid-row and at a row start), pairs after a frame end; the complete rows are flushed with ``eof``, the next frames have no previous frame, FRAMES and ERRORS read back
+     - every kind of framing error: ``eol`` early (at row 70 of 72, and at column 0), a ``sof`` pair that carries ``eol``, column 1,535 without ``eol`` (in row 0 and in the last row), ``sof`` inside a frame (mid-row and at a row start), pairs after a frame end; the complete rows are flushed with ``eof``, the next frames have no previous frame, FRAMES and ERRORS read back. Lanes 0 and 2 end with the ``sof`` pair that carries ``eol`` while the flush of the complete frame before it is read. Lanes 1 and 3 end with a frame broken while the blender holds the flush of the frame before. The generator picks the label after which the blender stops and the row of the break, so that the rows traced at the break differ from the labels still waiting in the end-of-frame buffer
      - S1
-     - 1.6 s
+     - 1.9 s
    * - enable
      - ``+test=enable +seed=5``
      - lane 0 disabled mid-frame while two commits change the weights of the other lanes; lane 1 disabled at its ``sof`` while its last frame flushes; lane 2 disabled during the flush of a complete frame; lane 3 disabled mid-frame with ``label_ready`` low and enabled again during its flush; then all counters read with ``rst_n`` held low and with ``clk`` stopped, each with no wait state and the last snapshot
@@ -175,12 +181,12 @@ where they vary by up to a third with its load.
      - ``+test=core_reset +seed=6``
      - ``rst_n`` alone at minimum length at each of 12 ``clk`` cycles after a commit, then three times in mid-traffic at a random time, 1 and 4 ``hclk`` after a commit and once after writes that were never committed; a pair and an AHB read in the first cycle after each; the next frames show the committed configuration
      - R2
-     - 2.5 s
+     - 2.6 s
    * - fabric_reset
      - ``+test=fabric_reset +seed=7``
      - ``hrst_n`` alone at each of 8 ``hclk`` cycles after a commit, then in mid-traffic, where the lanes must flush and stop; an address phase taken through the dummy slave's ``hready`` during the reset is held and carried out; both resets together in mid-traffic; registers return to their reset values
      - R2, S4
-     - 1.8 s
+     - 1.9 s
    * - commit
      - ``+test=commit +seed=8``
      - several registers written then COMMIT, with the ``sof`` of the four lanes at 0 to 11 ``clk`` cycles after the commit over three frames; a second COMMIT while the first crosses; STATUS.SENDING, and STATUS.APPLIED against the first frame that uses each commit
@@ -193,28 +199,105 @@ where they vary by up to a third with its load.
      - 0.3 s
    * - previous_frame
      - ``+test=previous_frame +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
-     - eight frames, ``rst_n``, three frames, then a frame of another height; all memories and flip-flops start from random values
+     - eight frames of 36 rows, ``rst_n``, three frames of 324 rows at full rate, then a frame of 36 rows; after the reset, thresholds of 0 and counts of 1 let flags and stored labels follow every frame; all memories and flip-flops start from random values
      - R3, S5
-     - 3.7 s
+     - 9.7 s
 
-The runs take about 20 s together. The frame-end configuration switch of
-R9 matters for the labels of 3 to 16 frames of commit_frames for each of
-the thresholds, counts and seam weights, as the generator reports. A stale
-sub-cell 0 at the next ``sof`` (R13) changes the labels of one frame, and
-stale sub-cells 0 to 3 of five.
+The runs take 25.0 s of processor time together. The bench of commit
+cd95825, run right after on the same idle machine, took 19.2 s, and the
+difference lies in the taller frames of previous_frame.
+
+The frame-end configuration switch of R9 matters for the labels of 3 to 16
+frames of commit_frames for each of the thresholds, counts and seam weights,
+as the generator reports. A stale sub-cell 0 at the next ``sof`` (R13)
+changes the labels of one frame, and stale sub-cells 0 to 3 of six.
+
+Long regression
+---------------
+
+The long regression runs the same testbench on frames of full height. It is
+kept out of the sign-off bench, whose runs must stay within 40 s together,
+and out of CI. ``make long`` runs it, and ``make signoff`` runs it after the
+project's own checks. Each run is simulated with the four-state simulator of
+``tools/sim.mk``, one run at a time, into ``build/long/NAME/``, and
+``build/long/summary.txt`` lists every run with its verdict, wall time and
+printed figures. A run passes only when the simulator exits with 0 and the
+last line of its log is ``BENCH PASS``. A run without a simulator, or one
+still going after ``LONG_TIMEOUT`` seconds (3,600 by default), fails. The
+target fails after the last run if any run failed. ``LONG_RTL`` and
+``LONG_CASES`` take other sources and another folder of expected results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 44 8 6
+
+   * - run
+     - plusargs
+     - checks
+     - findings
+     - time
+   * - long_workload
+     - ``+test=long_workload``
+     - two back-to-back frames of 4,320 rows on every lane with the reset configuration, a pair offered in every cycle and the blender always ready; every label and its latency as in workload; prints ``FIGURE pairs_per_cycle`` and ``FIGURE label_latency_rows``
+     -
+     - 20.5 s
+   * - long_label_wait
+     - ``+test=long_label_wait +seed=21``
+     - three back-to-back frames each of 1, 2 and 7 sub-cell rows, with a commit between the heights; lanes 0 and 1 have ``label_ready`` low from row 64 for H - 60 row times in every frame, or from row 32 for 12 row times in frames of 36 rows; lane 1 has random valid gaps, lane 2 random stalls, and lane 3 runs at full rate; lanes 0 and 1 must stop exactly at 96 rows
+     - R6
+     - 5.8 s
+   * - long_stall
+     - ``+test=long_stall +seed=22``
+     - three back-to-back frames of 4,320 rows with thresholds of 2 and counts of 1, so that flags and stored labels follow every frame; ``label_ready`` low for 40 row times from row 2,000 of the first frame on lane 0 and for 300 row times on lane 1, for 40 row times from row 1,000 of the second frame and 300 from row 3,000 of the third on lane 2, random stalls on lane 3; lanes 0 to 2 must stop exactly at 96 rows
+     - R7
+     - 34.3 s
+   * - long_framing
+     - ``+test=long_framing +seed=23``
+     - on every lane a frame of 4,320 rows broken after 2,000 complete rows (``eol`` at column 800 or at column 0 of row 2,000, no ``eol`` at its column 1,535, ``sof`` at its column 300), then a complete frame; random gaps and ``label_ready`` on lanes 2 and 3
+     - S1
+     - 16.0 s
+
+The times are wall times of ``make long`` at commit 1b99173, with the
+simulator on 4 threads, on an idle machine. The four runs took 1 min 17 s
+together, and 2 min 27 s under a load of about 16 on the machine's 15
+cores. The simulator takes about 0.65 million ``clk`` cycles per second on
+long_workload, so it serves here and no other simulator is needed.
+
+With the blender always ready, the longest label latency in long_workload is
+64.06 row times. The check applies the interface's bound of 65 row times
+after the row's last pair, and two row times after the frame's last row for
+the last 64 labels, which lies within the specification's limit of 100 row
+times. The third frame of long_stall shows the statistics of every
+sub-cell row of the second one, because the generator reports that its
+labels change on all four lanes if sub-cell rows 8 and above took the
+statistics of the row eight below.
+
+The regression was seen to fail on bad inputs, at the same commit:
+
+* With bit 4 of the bank 0 statistics address held high in every lane (a
+  copy of the RTL given as ``LONG_RTL``), long_stall failed at lane 1 label
+  5,236 (frame 1, row 915), while long_workload passed.
+* With one label of a copy of ``long_label_wait.hex`` changed (given as
+  ``LONG_CASES``), long_label_wait failed at that label (lane 3, frame 8,
+  row 251).
+* With no simulator (``make long simulate_rtl=``), every run failed.
 
 Adaptations
 -----------
 
-The design review asks for some cases at sizes that would not fit the run
-time. These were reduced where the behaviour checked is the same:
+The design review asks for some cases at sizes that would not fit the
+bench's run time. The bench runs them smaller, where the behaviour checked
+is the same, and the long regression runs R6, R7 and S1 at the review's
+sizes:
 
-* R6 asks for 1, 2 and 7 sub-cell rows. Frames of 1 sub-cell row are in
-  commit_frames, commit and previous_frame, frames of 2 and 3 in stalls.
-  A frame of 3 sub-cell rows (108 rows) already exceeds the 96-row limit.
+* R6 asks for 1, 2 and 7 sub-cell rows. In the bench, frames of 1 sub-cell
+  row are in commit_frames, commit and previous_frame, frames of 2 and 3 in
+  stalls. A frame of 3 sub-cell rows (108 rows) already exceeds the 96-row
+  limit. long_label_wait runs 1, 2 and 7.
 * R7 asks for stalls of 40 and 300 row times at full height. The stalls run
-  uses 40 and 150 row times from row 64 of a 108-row frame, where the lane
-  reaches the 96-row limit after 31 row times in both cases.
+  uses 40 and 60 row times from row 64 of a 108-row frame, where the lane
+  reaches the 96-row limit after 31 row times in both cases. long_stall runs
+  40 and 300 row times in frames of 4,320 rows.
 * R1 asks for every lane to be disabled mid-frame, at ``sof`` and during the
   flush. The lanes are identical, so each case is run on one lane.
 * R2 asks for every ``clk`` and ``hclk`` phase across each handshake. The
@@ -223,7 +306,8 @@ time. These were reduced where the behaviour checked is the same:
   without pause, so its phase at each reset is random.
 * S1 describes a framing error after 2,000 rows. The framing run breaks a
   frame at row 70, after labels have left mid-frame, which exercises the same
-  flush and row count.
+  flush and row count. long_framing breaks frames of 4,320 rows after 2,000
+  rows.
 
 Readings of the specification
 -----------------------------
@@ -248,9 +332,11 @@ Readings of the specification
 Not covered
 -----------
 
-* Seam position counts of 32 and 64, because runs may not override
+* Seam position counts of 48 and 64, because runs may not override
   parameters. The model covers them.
-* Full-height frames, label latency at full height and the 8K120 load.
+* Full-height frames in the gate-level runs and the mutant check of
+  sign-off, which run only the bench, and more than three frames of full
+  height in a row.
 * Scan shift and ``scan_en``, which have their own simulation.
 * Counter wrap at 32 bits.
 * Long ``clk`` stops with traffic in flight, and resets shorter than the
