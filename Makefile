@@ -37,11 +37,21 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
 
-# the whole block from a clean checkout to GDS, then sign-off and the own checks
-signoff: synth final gds views
-	-signoff run $(CONFIG)
-	$(MAKE) checks
-	$(MAKE) long
+# the whole block from a clean checkout to GDS, the layout picture and the
+# hand-off views, then the whole sign-off, the own checks on the final layout,
+# the SRAM path table and the long regression. Every step runs even when one
+# before it failed, and the target fails at the end if any did.
+# SIGNOFF_ARGS passes options to the sign-off run, for example --release.
+SIGNOFF_ARGS ?=
+
+signoff: synth final gds layout-image views
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) sram-paths || status=1; \
+	$(MAKE) long || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
 
 checks: check-scan check-xprop check-targets check-floorplan
 
