@@ -17,8 +17,9 @@ Outline
 The die is sized for 53% utilization of the core, counting the standard
 cells after scan insertion, the taps and the macros, with an aspect ratio of
 about 1.3. The figures come from the synthesis of the frozen RTL at
-``SEAM_POSITIONS`` = 32, the value that is built (``make synth``, 73,236
-logic cells and 19,244 flip-flops).
+``SEAM_POSITIONS`` = 32, the value that is built (``make synth``: 73,236
+cells, 72,721 of them without buffers and ties, as sign-off's size check
+counts them, and 19,244 flip-flops).
 
 ======================================  ============
 item                                    area (um2)

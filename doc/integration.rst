@@ -122,15 +122,15 @@ Because the budgets count from the block's registers, the chip's clock tree
 must reach them when it reaches the warper's and the blender's registers, so
 the block's clock pins must see the clock earlier by the block's own
 insertion delay. The mean clock
-arrival at the block's registers in sign-off run 4 (runs/signoff-first.rst)
-is given below. The port skew at the block's registers was 22.6 ps in the
-same run.
+arrival at the block's registers in sign-off run 6 (runs/signoff-closure.rst)
+is given below. The port skew at the block's registers was 12.3 ps in the
+functional mode (15.6 ps in scan shift) in the same run.
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    303 ps      229 ps      187 ps
-``hclk``   125 ps      92 ps       74 ps
+``clk``    238 ps      185 ps      158 ps
+``hclk``   105 ps      79 ps       66 ps
 =========  ==========  ==========  ==========
 
 The timing models carry the block's clock tree as the clock pins' clock tree
@@ -139,14 +139,13 @@ path. At the smallest input transition they read:
 ===========================  ==============  ==============  ==============
 figure                       SS              TT              FF
 ===========================  ==============  ==============  ==============
-``clk`` tree, early to late  262 to 315 ps   198 to 240 ps   162 to 198 ps
-``hclk`` tree                95 to 103 ps    73 to 80 ps     61 to 67 ps
-``clk`` minimum period       845.6 ps        605.5 ps        482.4 ps
+``clk`` tree, early to late  209 to 247 ps   165 to 193 ps   141 to 165 ps
+``hclk`` tree                78 to 86 ps     62 to 68 ps     53 to 59 ps
+``clk`` minimum period       876.3 ps        621.5 ps        484.9 ps
 ===========================  ==============  ==============  ==============
 
-These model figures come from ``make views FLOW_DIR=build/views-work
-FLOW_THREADS=4`` with the scripts of commit 3827240 on a copy of the
-reference layout (below).
+These model figures come from ``make views`` (8 threads) on the reference
+layout (below), with the scripts of commit 052908f.
 
 Resets
 ------
@@ -208,8 +207,8 @@ VSS      15      12.96 + 21.6 *k*, *k* = 0 to 14               17 (two straps sp
 The static IR drop limit of 2% per rail applies to this block alone, from its
 M9 pins to its cells. In the chip the drops of the levels add, so the chip's
 grid up to these pins must keep its own drop within the chip's limit less the
-block's share of 2% (14 mV at 0.7 V). Sign-off run 4 read 1.60% (11.2 mV) on
-VDD and 1.51% (10.5 mV) on VSS, with ideal supplies on every pin shape.
+block's share of 2% (14 mV at 0.7 V). Sign-off run 6 read 1.61% (11.3 mV) on
+VDD and 1.75% (12.3 mV) on VSS, with ideal supplies on every pin shape.
 
 That analysis takes each SRAM at its estimated power at full access rate.
 
@@ -220,7 +219,7 @@ fakeram_256x128    12         4 mW          48 mW
 fakeram7_2048x39   4          6 mW          24 mW
 =================  =========  ============  ============
 
-Sign-off run 4 gave 161.0 mW for the block on the testbench workload at TT,
+Sign-off run 6 gave 161.4 mW for the block on the testbench workload at TT,
 of which 119.8 mW was the SRAMs', taken from the SRAM views.
 
 SRAM views
@@ -257,13 +256,13 @@ one marked with an ``sdf_cond`` of ``1'b1``.
 ======================  ============  ===============================================  ========================  =======  ==============================
 view                    corner, mode  made by                                          built file                size     committed copy
 ======================  ============  ===============================================  ========================  =======  ==============================
-GDS                     \-            merge of the final DEF with the kit's cell       ``scu.gds``               126 MB   no
+GDS                     \-            merge of the final DEF with the kit's cell       ``scu.gds``               125 MB   no
                                       layouts (``flow/gds.py``), SRAMs as empty cells
 abstract (LEF)          \-            ``write_abstract_lef`` in ``flow/views.tcl``,    ``scu.lef``               1.4 MB   ``views/scu.lef``
                                       M1 to M7 blocked over the die
-timing model (Liberty)  SS, func      ``write_timing_model``, one corner a session     ``scu_ss.lib``            869 kB   ``views/scu_ss.lib``
-timing model (Liberty)  TT, func      as above                                         ``scu_tt.lib``            867 kB   ``views/scu_tt.lib``
-timing model (Liberty)  FF, func      as above                                         ``scu_ff.lib``            868 kB   ``views/scu_ff.lib``
+timing model (Liberty)  SS, func      ``write_timing_model``, one corner a session     ``scu_ss.lib``            844 kB   ``views/scu_ss.lib``
+timing model (Liberty)  TT, func      as above                                         ``scu_tt.lib``            846 kB   ``views/scu_tt.lib``
+timing model (Liberty)  FF, func      as above                                         ``scu_ff.lib``            846 kB   ``views/scu_ff.lib``
 netlist (Verilog)       \-            routed and scan-inserted, fill and taps left     ``scu.v``                 18 MB    no
                                       out (``flow/final.tcl``)
 parasitics (SPEF)       SS, TT, FF    one extraction of the routed layout              ``scu.spef``              93 MB    no
@@ -280,21 +279,22 @@ procedures of the sign-off command (``at_mean_arrival``). Integration has no
 copy of them, so the hand-off constraints name the register that those
 procedures pick on this layout at SS, as a ``-reference_pin``, in their place.
 Read with the netlist and the parasitics of the reference layout in a
-scratch session at SS, they gave the same worst slack as the block's own
-constraints (func 95.45 ps setup and 37.68 ps hold, shift 693.68 ps setup).
+scratch session at SS (``flow/report.tcl`` with ``REPORT_SDC`` and
+``REPORT_SPEF``), they gave the same worst slack as the block's own
+constraints: func +64.7 ps setup and +41.5 ps hold, shift +701.0 ps setup,
+on the parasitics of ``make views``.
 For timing the block flat inside the chip, its exceptions (the bounds between
 ``clk`` and ``hclk`` and from the reset pins) must be given with the
 instance's path in front.
 
-The sizes are those of the reference layout, the layout of commit f39e97b
-(run flow-5) that passed sign-off run 4, and will change when the layout is
-rebuilt. After a new layout, ``make views`` and then ``make update-views``
+The sizes are those of the reference layout, the layout of the SLVT clock
+tree (commit ec55f38, runs flow-6 and flow-7), and will change when the
+layout is rebuilt. After a new layout, ``make views`` and then ``make update-views``
 copy the six committed views into ``views/``. Each file starts with a line
 that says it is generated by ``make views``. With the same layout, the views
 came out byte for byte the same in every run on 4 and 2 threads. More
-threads, such as the default ``FLOW_THREADS`` of 8, were not tried. The three sessions and the lists took 27 s on 4
-threads on a quiet machine and 51 s on 2 threads on a loaded one, in at most
-1.4 GB.
+threads, such as the default ``FLOW_THREADS`` of 8, were not tried. The three sessions took 6 to 11 s each on 8
+threads (flow-7), in at most 1.4 GB.
 
 Checks of the views
 -------------------

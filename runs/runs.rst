@@ -24,6 +24,8 @@ ct-b        (trial)     32         routed     +64.7    +41.5 / +14.6        0   
 ct-c        (trial)     32         routed     +44.7    +41.0 / +14.7        0         0      44,683       clock-tree.rst
 ct-d        (trial)     32         routed     +44.3    +41.0 / +14.4        0         0      44,410       clock-tree.rst
 flow-6      ec55f38     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       clock-tree.rst
+flow-7      686d5dd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
+sram-2      686d5dd     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           sram-paths.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -33,8 +35,10 @@ at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 Runs ct-a to ct-d are trials of the clock tree from the placement of the
 commit after it (ddfafc3), each with the settings that its record gives.
 
-Run sram-1 times only the paths into and out of the SRAMs of the flow-5
-layout, on sign-off's extraction of it.
+Runs sram-1 and sram-2 time only the paths into and out of the SRAMs of the
+flow-5 and flow-7 layouts, on sign-off's extraction of each. Run flow-7
+rebuilt the flow-6 layout from synthesis, with the same stage figures, for
+the hand-off views and sign-off runs 6 and 7.
 
 Records:
 
@@ -49,3 +53,5 @@ Records:
   tree built since flow-6.
 * ``sram-paths.rst``: the worst setup and hold paths into and out of each
   SRAM role at SS and FF.
+* ``signoff-closure.rst``: the sign-off runs of the SLVT clock tree and the
+  release run.

@@ -1,15 +1,16 @@
 name,figure,value
+scu,bench_label_latency_rows,64.06
 scu,bench_pairs_per_cycle,3.9996
-scu,cell_area_um2,13824.4
+scu,cell_area_um2,13714.8
 scu,core_area_um2,80939.3
 scu,die_area_um2,83437.3
 scu,excepted_endpoints,2468
 scu,exceptions,13
-scu,hold_slack_ns,0.014638
+scu,hold_slack_ns,0.014418
 scu,max_delays_ns,0.941
 scu,period_ns,0.941
-scu,power_mw,160.969
-scu,setup_slack_ns,0.104537
+scu,power_mw,161.378
+scu,setup_slack_ns,0.070915
 scu,synth_cells,73236
-scu,timed_endpoints,99714
-scu,wire_length_um,559524
+scu,timed_endpoints,100266
+scu,wire_length_um,562287

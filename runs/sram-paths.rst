@@ -34,11 +34,13 @@ the flip-flops that take it). The table goes to
 beside it. The target fails when a group has no path, and when the parasitics
 file is missing or older than the layout.
 
-The figures below come from ``make sram-paths`` with the script of commit
-d1dda44, on the layout of commit f39e97b (run flow-5, the layout that passed
-run 4 of the first sign-off runs) and the parasitics that run 4 extracted from
-it. The layout's stage checksums match the scripts of f39e97b, and the RTL is
-unchanged since f182950. Each corner took about 4 s and 1 GB on 4 threads.
+The figures below come from ``make sram-paths`` (run sram-2) with the script
+of commit d1dda44, on the layout of the SLVT clock tree (run flow-7, built at
+commit 686d5dd with the layout scripts of ec55f38) and the parasitics that
+sign-off run 6 (``runs/signoff-closure.rst``) extracted from it. The RTL is
+unchanged since f182950. Each corner took about 5 s and 1 GB on 4 threads.
+An earlier table on the layout of f39e97b (run sram-1, LVT clock tree) is
+replaced; its worst figures are kept under Observations.
 
 Results
 -------
@@ -50,66 +52,66 @@ layout, build the layout, run sign-off on it for the extraction, run
 ==========  =======  ============  =====  ======  ==========  ==============================================================  ==============================================================  ================  ===============
 role        macro    pins          check  corner  slack (ps)  start point                                                     end point                                                       macro clock (ps)  flop clock (ps)
 ==========  =======  ============  =====  ======  ==========  ==============================================================  ==============================================================  ================  ===============
-statistics  256x128  address       setup  SS      +492.8      ``u_lane3.u_stats0.addr_q[2]$_DFF_P_/QN``                       ``u_lane3.u_stats0.u_macro/addr_in[2]``                         293.1             333.0
-statistics  256x128  address       hold   SS      +101.1      ``u_lane1.u_stats0.addr_q[0]$_DFF_P_/QN``                       ``u_lane1.u_stats0.u_macro/addr_in[0]``                         333.1             272.2
-statistics  256x128  data          setup  SS      +487.6      ``u_lane3.u_stats1.wdata_q[13]$_DFF_P_/QN``                     ``u_lane3.u_stats1.u_macro/wd_in[13]``                          294.9             331.1
-statistics  256x128  data          hold   SS      +96.2       ``u_lane1.u_stats0.wdata_q[48]$_DFF_P_/QN``                     ``u_lane1.u_stats0.u_macro/wd_in[48]``                          333.1             291.3
-statistics  256x128  write enable  setup  SS      +547.4      ``u_lane2.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane2.u_stats0.u_macro/we_in``                              289.8             322.2
-statistics  256x128  write enable  hold   SS      +105.5      ``u_lane3.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/we_in``                              338.0             285.6
-statistics  256x128  chip enable   setup  SS      +528.9      ``u_lane1.u_stats1.ce_q$_DFF_P_/QN``                            ``u_lane1.u_stats1.u_macro/ce_in``                              292.1             325.0
-statistics  256x128  chip enable   hold   SS      +137.5      ``u_lane0.u_stats1.ce_q$_DFF_P_/QN``                            ``u_lane0.u_stats1.u_macro/ce_in``                              319.6             275.4
-statistics  256x128  read data     setup  SS      +331.8      ``u_lane1.u_stats0.u_macro/rd_out[11]``                         ``u_lane1.u_background.next_mean_b[3]$_DFFE_PP_/D``             333.1             289.5
-statistics  256x128  read data     hold   SS      +172.6      ``u_lane0.u_stats1.u_macro/rd_out[98]``                         ``u_lane0.u_background.read_stats[98]$_DFFE_PP_/D``             276.8             341.3
-survivors   256x128  address       setup  SS      +605.8      ``u_lane3.u_survivor.addr_q[6]$_DFF_P_/QN``                     ``u_lane3.u_survivor.u_macro/addr_in[6]``                       289.1             331.3
-survivors   256x128  address       hold   SS      +104.6      ``u_lane1.u_survivor.addr_q[4]$_DFF_P_/QN``                     ``u_lane1.u_survivor.u_macro/addr_in[4]``                       340.4             286.8
-survivors   256x128  data          setup  SS      +536.8      ``u_lane2.u_survivor.wdata_q[8]$_DFF_P_/QN``                    ``u_lane2.u_survivor.u_macro/wd_in[8]``                         285.1             316.0
-survivors   256x128  data          hold   SS      +102.4      ``u_lane3.u_survivor.wdata_q[104]$_DFF_P_/QN``                  ``u_lane3.u_survivor.u_macro/wd_in[104]``                       334.6             284.3
-survivors   256x128  write enable  setup  SS      +616.5      ``u_lane2.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/we_in``                            285.1             324.8
-survivors   256x128  write enable  hold   SS      +111.7      ``u_lane0.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane0.u_survivor.u_macro/we_in``                            331.3             282.2
-survivors   256x128  chip enable   setup  SS      +516.0      ``u_lane1.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane1.u_survivor.u_macro/ce_in``                            293.6             327.9
-survivors   256x128  chip enable   hold   SS      +163.6      ``u_lane2.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/ce_in``                            330.0             273.9
-survivors   256x128  read data     setup  SS      +586.1      ``u_lane2.u_survivor.u_macro/rd_out[24]``                       ``u_lane2.u_traceback.survivor_word[24]$_DFF_P_/D``             330.0             263.1
-survivors   256x128  read data     hold   SS      +168.2      ``u_lane2.u_survivor.u_macro/rd_out[63]``                       ``u_lane2.u_traceback.survivor_word[63]$_DFF_P_/D``             285.1             313.6
-labels      2048x39  address       setup  SS      +484.3      ``u_lane0.u_labels.addr_q[1]$_DFF_P_/QN``                       ``u_lane0.u_labels.u_macro/addr_in[1]``                         299.9             323.0
-labels      2048x39  address       hold   SS      +107.4      ``u_lane2.u_labels.addr_q[10]$_DFF_P_/QN``                      ``u_lane2.u_labels.u_macro/addr_in[10]``                        338.4             285.9
-labels      2048x39  data          setup  SS      +467.0      ``u_lane0.u_labels.wdata_q[13]$_DFF_P_/QN``                     ``u_lane0.u_labels.u_macro/wd_in[13]``                          299.9             328.1
-labels      2048x39  data          hold   SS      +109.2      ``u_lane1.u_labels.wdata_q[13]$_DFF_P_/QN``                     ``u_lane1.u_labels.u_macro/wd_in[13]``                          334.5             278.9
-labels      2048x39  write enable  setup  SS      +491.4      ``u_lane0.u_labels.we_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/we_in``                              299.9             320.9
-labels      2048x39  write enable  hold   SS      +124.8      ``u_lane2.u_labels.we_q$_DFF_P_/QN``                            ``u_lane2.u_labels.u_macro/we_in``                              338.4             285.8
-labels      2048x39  chip enable   setup  SS      +514.6      ``u_lane0.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/ce_in``                              299.9             320.7
-labels      2048x39  chip enable   hold   SS      +141.1      ``u_lane2.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane2.u_labels.u_macro/ce_in``                              338.4             286.1
-labels      2048x39  read data     setup  SS      +483.9      ``u_lane2.u_labels.u_macro/rd_out[0]``                          ``u_lane2.u_traceback.read_data[0]$_DFFE_PP_/D``                338.4             271.5
-labels      2048x39  read data     hold   SS      +183.2      ``u_lane1.u_labels.u_macro/rd_out[27]``                         ``u_lane1.u_traceback.read_data[27]$_DFFE_PP_/D``               291.4             325.6
-statistics  256x128  address       setup  FF      +691.3      ``u_lane3.u_stats0.addr_q[2]$_DFF_P_/QN``                       ``u_lane3.u_stats0.u_macro/addr_in[2]``                         181.9             207.1
-statistics  256x128  address       hold   FF      +20.2       ``u_lane1.u_stats0.addr_q[0]$_DFF_P_/QN``                       ``u_lane1.u_stats0.u_macro/addr_in[0]``                         201.6             167.6
-statistics  256x128  data          setup  FF      +690.9      ``u_lane3.u_stats1.wdata_q[9]$_DFF_P_/QN``                      ``u_lane3.u_stats1.u_macro/wd_in[9]``                           184.4             205.3
-statistics  256x128  data          hold   FF      +17.7       ``u_lane3.u_stats0.wdata_q[107]$_DFF_P_/QN``                    ``u_lane3.u_stats0.u_macro/wd_in[107]``                         208.9             179.1
-statistics  256x128  write enable  setup  FF      +721.0      ``u_lane2.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane2.u_stats0.u_macro/we_in``                              180.4             198.6
-statistics  256x128  write enable  hold   FF      +20.0       ``u_lane3.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/we_in``                              208.9             177.1
-statistics  256x128  chip enable   setup  FF      +707.7      ``u_lane1.u_stats1.ce_q$_DFF_P_/QN``                            ``u_lane1.u_stats1.u_macro/ce_in``                              179.7             202.6
-statistics  256x128  chip enable   hold   FF      +38.3       ``u_lane0.u_stats1.ce_q$_DFF_P_/QN``                            ``u_lane0.u_stats1.u_macro/ce_in``                              195.5             170.5
-statistics  256x128  read data     setup  FF      +508.9      ``u_lane1.u_stats0.u_macro/rd_out[11]``                         ``u_lane1.u_background.next_mean_b[3]$_DFFE_PP_/D``             201.6             182.3
-statistics  256x128  read data     hold   FF      +172.8      ``u_lane0.u_stats1.u_macro/rd_out[98]``                         ``u_lane0.u_background.read_stats[98]$_DFFE_PP_/D``             170.2             212.3
-survivors   256x128  address       setup  FF      +746.6      ``u_lane3.u_survivor.addr_q[6]$_DFF_P_/QN``                     ``u_lane3.u_survivor.u_macro/addr_in[6]``                       177.1             202.0
-survivors   256x128  address       hold   FF      +20.6       ``u_lane2.u_survivor.addr_q[0]$_DFF_P_/QN``                     ``u_lane2.u_survivor.u_macro/addr_in[0]``                       203.3             169.8
-survivors   256x128  data          setup  FF      +716.6      ``u_lane2.u_survivor.wdata_q[8]$_DFF_P_/QN``                    ``u_lane2.u_survivor.u_macro/wd_in[8]``                         176.6             192.6
-survivors   256x128  data          hold   FF      +20.1       ``u_lane3.u_survivor.wdata_q[99]$_DFF_P_/QN``                   ``u_lane3.u_survivor.u_macro/wd_in[99]``                        203.8             175.4
-survivors   256x128  write enable  setup  FF      +752.1      ``u_lane2.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/we_in``                            176.6             199.9
-survivors   256x128  write enable  hold   FF      +24.3       ``u_lane0.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane0.u_survivor.u_macro/we_in``                            201.1             172.3
-survivors   256x128  chip enable   setup  FF      +706.5      ``u_lane1.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane1.u_survivor.u_macro/ce_in``                            182.9             203.0
-survivors   256x128  chip enable   hold   FF      +50.1       ``u_lane2.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/ce_in``                            203.3             169.9
-survivors   256x128  read data     setup  FF      +623.6      ``u_lane2.u_survivor.u_macro/rd_out[24]``                       ``u_lane2.u_traceback.survivor_word[24]$_DFF_P_/D``             203.3             162.5
-survivors   256x128  read data     hold   FF      +178.9      ``u_lane2.u_survivor.u_macro/rd_out[63]``                       ``u_lane2.u_traceback.survivor_word[63]$_DFF_P_/D``             176.6             192.1
-labels      2048x39  address       setup  FF      +684.1      ``u_lane0.u_labels.addr_q[1]$_DFF_P_/QN``                       ``u_lane0.u_labels.u_macro/addr_in[1]``                         186.4             200.2
-labels      2048x39  address       hold   FF      +20.2       ``u_lane3.u_labels.addr_q[3]$_DFF_P_/QN``                       ``u_lane3.u_labels.u_macro/addr_in[3]``                         207.9             173.4
-labels      2048x39  data          setup  FF      +682.3      ``u_lane0.u_labels.wdata_q[13]$_DFF_P_/QN``                     ``u_lane0.u_labels.u_macro/wd_in[13]``                          186.4             203.2
-labels      2048x39  data          hold   FF      +20.3       ``u_lane1.u_labels.wdata_q[22]$_DFF_P_/QN``                     ``u_lane1.u_labels.u_macro/wd_in[22]``                          206.2             168.6
-labels      2048x39  write enable  setup  FF      +691.3      ``u_lane0.u_labels.we_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/we_in``                              186.4             199.3
-labels      2048x39  write enable  hold   FF      +25.2       ``u_lane1.u_labels.we_q$_DFF_P_/QN``                            ``u_lane1.u_labels.u_macro/we_in``                              206.2             172.7
-labels      2048x39  chip enable   setup  FF      +697.4      ``u_lane0.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/ce_in``                              186.4             199.7
-labels      2048x39  chip enable   hold   FF      +37.8       ``u_lane2.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane2.u_labels.u_macro/ce_in``                              209.4             178.1
-labels      2048x39  read data     setup  FF      +539.2      ``u_lane2.u_labels.u_macro/rd_out[0]``                          ``u_lane2.u_traceback.read_data[0]$_DFFE_PP_/D``                209.4             168.8
-labels      2048x39  read data     hold   FF      +182.9      ``u_lane1.u_labels.u_macro/rd_out[28]``                         ``u_lane1.u_traceback.read_data[28]$_DFFE_PP_/D``               180.2             200.9
+statistics  256x128  address       setup  SS      +541.1      ``u_lane3.u_stats0.addr_q[6]$_DFF_P_/QN``                       ``u_lane3.u_stats0.u_macro/addr_in[6]``                         232.5             258.8
+statistics  256x128  address       hold   SS      +103.7      ``u_lane0.u_stats1.addr_q[4]$_DFF_P_/QN``                       ``u_lane0.u_stats1.u_macro/addr_in[4]``                         264.0             221.2
+statistics  256x128  data          setup  SS      +523.0      ``u_lane2.u_stats0.wdata_q[27]$_DFF_P_/QN``                     ``u_lane2.u_stats0.u_macro/wd_in[27]``                          233.6             252.5
+statistics  256x128  data          hold   SS      +99.8       ``u_lane3.u_stats1.wdata_q[96]$_DFF_P_/QN``                     ``u_lane3.u_stats1.u_macro/wd_in[96]``                          263.9             222.0
+statistics  256x128  write enable  setup  SS      +540.7      ``u_lane3.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/we_in``                              232.5             258.5
+statistics  256x128  write enable  hold   SS      +108.2      ``u_lane0.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane0.u_stats0.u_macro/we_in``                              269.5             226.8
+statistics  256x128  chip enable   setup  SS      +537.8      ``u_lane3.u_stats0.ce_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/ce_in``                              232.5             259.0
+statistics  256x128  chip enable   hold   SS      +119.6      ``u_lane2.u_stats0.ce_q$_DFF_P_/QN``                            ``u_lane2.u_stats0.u_macro/ce_in``                              271.9             220.8
+statistics  256x128  read data     setup  SS      +351.2      ``u_lane1.u_stats0.u_macro/rd_out[8]``                          ``u_lane1.u_background.next_mean_b[0]$_DFFE_PP_/D``             262.0             217.6
+statistics  256x128  read data     hold   SS      +189.6      ``u_lane0.u_stats1.u_macro/rd_out[98]``                         ``u_lane0.u_background.read_stats[98]$_DFFE_PP_/D``             226.5             271.4
+survivors   256x128  address       setup  SS      +573.9      ``u_lane0.u_survivor.addr_q[5]$_DFF_P_/QN``                     ``u_lane0.u_survivor.u_macro/addr_in[5]``                       223.8             256.2
+survivors   256x128  address       hold   SS      +104.2      ``u_lane2.u_survivor.addr_q[2]$_DFF_P_/QN``                     ``u_lane2.u_survivor.u_macro/addr_in[2]``                       265.9             220.5
+survivors   256x128  data          setup  SS      +546.5      ``u_lane0.u_survivor.wdata_q[53]$_DFF_P_/QN``                   ``u_lane0.u_survivor.u_macro/wd_in[53]``                        223.8             252.0
+survivors   256x128  data          hold   SS      +101.5      ``u_lane3.u_survivor.wdata_q[97]$_DFF_P_/QN``                   ``u_lane3.u_survivor.u_macro/wd_in[97]``                        262.5             223.3
+survivors   256x128  write enable  setup  SS      +618.1      ``u_lane2.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/we_in``                            229.5             260.2
+survivors   256x128  write enable  hold   SS      +112.2      ``u_lane1.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane1.u_survivor.u_macro/we_in``                            263.7             220.5
+survivors   256x128  chip enable   setup  SS      +576.0      ``u_lane0.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane0.u_survivor.u_macro/ce_in``                            223.8             256.2
+survivors   256x128  chip enable   hold   SS      +112.3      ``u_lane2.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/ce_in``                            265.9             219.3
+survivors   256x128  read data     setup  SS      +597.0      ``u_lane0.u_survivor.u_macro/rd_out[15]``                       ``u_lane0.u_traceback.survivor_word[15]$_DFF_P_/D``             258.2             208.7
+survivors   256x128  read data     hold   SS      +168.1      ``u_lane0.u_survivor.u_macro/rd_out[55]``                       ``u_lane0.u_traceback.survivor_word[55]$_DFF_P_/D``             223.8             251.0
+labels      2048x39  address       setup  SS      +542.0      ``u_lane3.u_labels.addr_q[10]$_DFF_P_/QN``                      ``u_lane3.u_labels.u_macro/addr_in[10]``                        231.3             260.7
+labels      2048x39  address       hold   SS      +105.1      ``u_lane2.u_labels.addr_q[5]$_DFF_P_/QN``                       ``u_lane2.u_labels.u_macro/addr_in[5]``                         262.4             221.5
+labels      2048x39  data          setup  SS      +533.5      ``u_lane0.u_labels.wdata_q[15]$_DFF_P_/QN``                     ``u_lane0.u_labels.u_macro/wd_in[15]``                          236.0             251.8
+labels      2048x39  data          hold   SS      +96.4       ``u_lane1.u_labels.wdata_q[14]$_DFF_P_/QN``                     ``u_lane1.u_labels.u_macro/wd_in[14]``                          275.9             221.3
+labels      2048x39  write enable  setup  SS      +521.3      ``u_lane0.u_labels.we_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/we_in``                              236.0             249.0
+labels      2048x39  write enable  hold   SS      +114.6      ``u_lane2.u_labels.we_q$_DFF_P_/QN``                            ``u_lane2.u_labels.u_macro/we_in``                              262.4             217.1
+labels      2048x39  chip enable   setup  SS      +533.3      ``u_lane0.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/ce_in``                              236.0             265.0
+labels      2048x39  chip enable   hold   SS      +115.4      ``u_lane1.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane1.u_labels.u_macro/ce_in``                              275.9             216.1
+labels      2048x39  read data     setup  SS      +517.8      ``u_lane2.u_labels.u_macro/rd_out[1]``                          ``u_lane2.u_traceback.read_data[1]$_DFFE_PP_/D``                262.4             216.4
+labels      2048x39  read data     hold   SS      +198.2      ``u_lane0.u_labels.u_macro/rd_out[24]``                         ``u_lane0.u_traceback.read_data[24]$_DFFE_PP_/D``               236.0             254.6
+statistics  256x128  address       setup  FF      +711.1      ``u_lane3.u_stats0.addr_q[3]$_DFF_P_/QN``                       ``u_lane3.u_stats0.u_macro/addr_in[3]``                         154.2             172.0
+statistics  256x128  address       hold   FF      +20.0       ``u_lane0.u_stats1.addr_q[4]$_DFF_P_/QN``                       ``u_lane0.u_stats1.u_macro/addr_in[4]``                         175.3             148.1
+statistics  256x128  data          setup  FF      +708.3      ``u_lane3.u_stats0.wdata_q[99]$_DFF_P_/QN``                     ``u_lane3.u_stats0.u_macro/wd_in[99]``                          154.2             170.2
+statistics  256x128  data          hold   FF      +19.6       ``u_lane2.u_stats1.wdata_q[98]$_DFF_P_/QN``                     ``u_lane2.u_stats1.u_macro/wd_in[98]``                          176.7             150.5
+statistics  256x128  write enable  setup  FF      +714.2      ``u_lane3.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/we_in``                              154.2             171.9
+statistics  256x128  write enable  hold   FF      +22.4       ``u_lane0.u_stats0.we_q$_DFF_P_/QN``                            ``u_lane0.u_stats0.u_macro/we_in``                              176.0             149.4
+statistics  256x128  chip enable   setup  FF      +712.7      ``u_lane3.u_stats0.ce_q$_DFF_P_/QN``                            ``u_lane3.u_stats0.u_macro/ce_in``                              154.2             172.5
+statistics  256x128  chip enable   hold   FF      +26.4       ``u_lane2.u_stats0.ce_q$_DFF_P_/QN``                            ``u_lane2.u_stats0.u_macro/ce_in``                              181.3             149.2
+statistics  256x128  read data     setup  FF      +514.0      ``u_lane1.u_stats0.u_macro/rd_out[8]``                          ``u_lane1.u_background.next_mean_b[0]$_DFFE_PP_/D``             167.7             145.3
+statistics  256x128  read data     hold   FF      +181.1      ``u_lane1.u_stats0.u_macro/rd_out[84]``                         ``u_lane1.u_background.read_sums[84]$_DFFE_PP_/D``              146.9             179.0
+survivors   256x128  address       setup  FF      +728.1      ``u_lane0.u_survivor.addr_q[5]$_DFF_P_/QN``                     ``u_lane0.u_survivor.u_macro/addr_in[5]``                       148.1             170.0
+survivors   256x128  address       hold   FF      +19.2       ``u_lane0.u_survivor.addr_q[4]$_DFF_P_/QN``                     ``u_lane0.u_survivor.u_macro/addr_in[4]``                       169.6             145.7
+survivors   256x128  data          setup  FF      +720.8      ``u_lane0.u_survivor.wdata_q[53]$_DFF_P_/QN``                   ``u_lane0.u_survivor.u_macro/wd_in[53]``                        148.1             162.7
+survivors   256x128  data          hold   FF      +19.7       ``u_lane0.u_survivor.wdata_q[115]$_DFF_P_/QN``                  ``u_lane0.u_survivor.u_macro/wd_in[115]``                       169.6             145.1
+survivors   256x128  write enable  setup  FF      +753.7      ``u_lane2.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/we_in``                            151.6             169.9
+survivors   256x128  write enable  hold   FF      +23.9       ``u_lane1.u_survivor.we_q$_DFF_P_/QN``                          ``u_lane1.u_survivor.u_macro/we_in``                            171.9             145.2
+survivors   256x128  chip enable   setup  FF      +728.9      ``u_lane0.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane0.u_survivor.u_macro/ce_in``                            148.1             170.0
+survivors   256x128  chip enable   hold   FF      +24.0       ``u_lane2.u_survivor.ce_q$_DFF_P_/QN``                          ``u_lane2.u_survivor.u_macro/ce_in``                            174.3             145.0
+survivors   256x128  read data     setup  FF      +629.1      ``u_lane0.u_survivor.u_macro/rd_out[15]``                       ``u_lane0.u_traceback.survivor_word[15]$_DFF_P_/D``             169.6             139.1
+survivors   256x128  read data     hold   FF      +176.5      ``u_lane0.u_survivor.u_macro/rd_out[55]``                       ``u_lane0.u_traceback.survivor_word[55]$_DFF_P_/D``             148.1             165.8
+labels      2048x39  address       setup  FF      +711.5      ``u_lane0.u_labels.addr_q[7]$_DFF_P_/QN``                       ``u_lane0.u_labels.u_macro/addr_in[7]``                         156.7             167.0
+labels      2048x39  address       hold   FF      +19.3       ``u_lane1.u_labels.addr_q[8]$_DFF_P_/QN``                       ``u_lane1.u_labels.u_macro/addr_in[8]``                         176.4             142.4
+labels      2048x39  data          setup  FF      +711.4      ``u_lane0.u_labels.wdata_q[15]$_DFF_P_/QN``                     ``u_lane0.u_labels.u_macro/wd_in[15]``                          156.7             168.0
+labels      2048x39  data          hold   FF      +20.4       ``u_lane1.u_labels.wdata_q[26]$_DFF_P_/QN``                     ``u_lane1.u_labels.u_macro/wd_in[26]``                          176.4             145.6
+labels      2048x39  write enable  setup  FF      +709.2      ``u_lane0.u_labels.we_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/we_in``                              156.7             167.2
+labels      2048x39  write enable  hold   FF      +24.6       ``u_lane2.u_labels.we_q$_DFF_P_/QN``                            ``u_lane2.u_labels.u_macro/we_in``                              173.1             145.6
+labels      2048x39  chip enable   setup  FF      +712.1      ``u_lane0.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane0.u_labels.u_macro/ce_in``                              156.7             174.2
+labels      2048x39  chip enable   hold   FF      +26.9       ``u_lane1.u_labels.ce_q$_DFF_P_/QN``                            ``u_lane1.u_labels.u_macro/ce_in``                              176.4             144.8
+labels      2048x39  read data     setup  FF      +562.4      ``u_lane2.u_labels.u_macro/rd_out[1]``                          ``u_lane2.u_traceback.read_data[1]$_DFFE_PP_/D``                173.1             144.7
+labels      2048x39  read data     hold   FF      +189.6      ``u_lane0.u_labels.u_macro/rd_out[27]``                         ``u_lane0.u_traceback.read_data[27]$_DFFE_PP_/D``               156.7             171.5
 ==========  =======  ============  =====  ======  ==========  ==============================================================  ==============================================================  ================  ===============
 
 The clock columns give the arrival at the macro clock pin and at the clock pin
@@ -117,10 +119,11 @@ of the flip-flop at the other end of the path, as the check uses them: late at
 the launching pin and early at the capturing pin for setup, the other way
 round for hold, with the 5% derates of the constraints. The slack also holds
 the credit for the part of the tree that both clock paths share, which the
-two columns do not show (24.0 ps in the statistics data hold path at FF).
+two columns do not show (19.0 ps in the survivors address hold path at FF).
 
-Where sign-off's functional timing of run 4 lists the same endpoint (56 of the
-60 groups), its slack agrees with the table within 0.8 ps.
+On the layout of f39e97b, where sign-off's functional timing of run 4 listed
+the same endpoint (56 of the 60 groups), its slack agreed with the table
+within 0.8 ps. That comparison was not repeated on this layout.
 
 Typical-only SRAM views
 -----------------------
@@ -141,11 +144,11 @@ costs hold into the macro and setup out of it.
 ==================  ==================  ========  ==================================================
 check               worst group         slack     passes while the real macro at that corner has
 ==================  ==================  ========  ==================================================
-into, setup at SS   labels, data        +467.0    a setup time under 517 ps
-into, hold at FF    statistics, data    +17.7     a hold time plus internal clock delay under 67.7 ps
-out, setup at SS    statistics, read    +331.8    a derated clock to output plus internal clock
-                                                  delay under 571.6 ps
-out, hold at FF     statistics, read    +172.8    a derated clock to output above 23.4 ps
+into, setup at SS   labels, write en.   +521.3    a setup time under 571 ps
+into, hold at FF    survivors, address  +19.2     a hold time plus internal clock delay under 69.2 ps
+out, setup at SS    statistics, read    +351.2    a derated clock to output plus internal clock
+                                                  delay under 591.0 ps
+out, hold at FF     survivors, read     +176.5    a derated clock to output above 19.7 ps
 ==================  ==================  ========  ==================================================
 
 Setup at FF and hold at SS rest on the same typical figures and have wider
@@ -154,25 +157,26 @@ margins.
 Observations
 ------------
 
-Setup has a wide margin on every SRAM path, at least +331.8 ps at SS. The
-thinnest is the statistics prefetch, where the read word passes the bank and
-slot selection (six cells, one of them a hold buffer, 294 ps) into ``next_mean_b`` of the background
-unit. Survivor and label reads have +586.1 and +483.9 ps.
+Setup has a wide margin on every SRAM path, at least +351.2 ps at SS (+331.8
+on the f39e97b layout). The thinnest is the statistics prefetch, where the
+read word passes the bank and slot selection into the background unit.
+Survivor and label reads have +597.0 and +517.8 ps.
 
 Hold into the macros at FF is where the margin is thin. Address, data and
-write enable of every role end between +17.7 and +25.2 ps, and chip enable
-between +37.8 and +50.1 ps, against the views' 50 ps hold time. Repair padded
+write enable of every role end between +19.2 and +24.6 ps, and chip enable
+between +24.0 and +26.9 ps, against the views' 50 ps hold time (on the
+f39e97b layout: +17.7 to +25.2 ps, and +37.8 to +50.1 ps). Repair padded
 these inputs with hold buffers to meet that figure, so a real macro whose hold
-time at FF exceeds it by about 18 ps would fail. The worst hold of the whole
-block at FF is +14.6 ps on a flip-flop path, so the SRAM inputs are close to
-it but not the worst.
+time at FF exceeds it by about 19 ps would fail. The worst hold of the whole
+block at FF is +14.4 ps on a flip-flop path (sign-off run 6), so the SRAM
+inputs are close to it but not the worst.
 
 The macro and flip-flop clock pins see nearly the same tree. In the thinnest
-row both hang below the same branch buffer of the lane's clock gate copy, and
-from there the macro's own leaf takes 25.3 ps (late) and the flip-flop's leaf
-19.4 ps (early). Of the 29.8 ps between the two clock columns of that row,
-24.0 ps is derate on the shared part of the tree, which the credit above
-returns.
+row (survivors address, lane 0) both hang below the same clock gate copy
+(``u_lane0.u_clock_gate.u_icg_58``), and from its output the macro's own leaf
+takes 21.7 ps (late) and the flip-flop's leaf 16.9 ps (early). Of the 23.9 ps
+between the two clock columns of that row, 19.0 ps is derate on the shared
+part of the tree, which the credit above returns.
 
 Failure checks
 --------------

@@ -12,73 +12,75 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ![layout](doc/layout.png)
 
+## Release
+
+RELEASE_PENDING
+
 ## Targets and results
 
-Figures come from the RTL and scripts of commit `f39e97b`, with the layout
-built by `make final gds` and judged by `signoff run signoff/scu.toml`
-(run 4 of `runs/signoff-first.rst`, main figures in `runs/signoff.csv`) and
-the project's own checks (`make checks`) on that layout. Figures
+Figures come from sign-off run 6 (`runs/signoff-closure.rst`, main figures
+in `runs/signoff.csv`) on the layout of commit `686d5dd` (run flow-7 of
+`runs/runs.rst`), and from the project's own checks on that layout. Figures
 that rest on the SRAMs' typical-only timing views are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C | setup slack +104.5 ps (SS), +228.1 ps (TT), +283.9 ps (FF) in `func`; +704.8 ps in `shift` at SS | sign-off `slack` |
-| hold | at SS and FF, 8 ps uncertainty | +37.9 ps (SS), +14.6 ps (FF), both modes | sign-off `slack` |
-| clock skew | at most 80 ps over flops and SRAM clock pins | 43.1 ps (SS), 31.2 ps (FF) | `make check-targets` |
-| insertion delay | at most 350 ps from `clk` | 344 ps (SS), 214 ps (FF) | `make check-targets` |
-| clock slew | at most 60 ps at TT | 28.8 ps | sign-off `clocks` |
+| core clock | 941 ps at SS, 0.63 V, 100 C | setup slack +70.9 ps (SS), +218.9 ps (TT), +278.9 ps (FF) in `func`; +703.2 ps (SS) in `shift` | sign-off `slack` |
+| hold | at SS and FF, 8 ps uncertainty | +41.0 ps (SS), +25.2 ps (TT), +14.4 ps (FF), both modes | sign-off `slack` |
+| clock skew | at most 80 ps over flops and SRAM clock pins | `clk` 34.2 ps (SS), 21.3 ps (FF); `hclk` 3.0 ps (SS), 3.8 ps (FF) | `make check-targets` on sign-off's extraction |
+| insertion delay | at most 350 ps (the plan aims at 320 ps) | `clk` 275.9 ps (SS), 181.3 ps (FF); `hclk` 115.0 ps (SS), 72.6 ps (FF) | `make check-targets` on sign-off's extraction |
+| clock slew | at most 60 ps at TT | 25.9 ps | sign-off `clocks` |
+| port skew | sign-off's bound, 47.05 ps for `clk` | 12.3 ps (`clk`, func, SS) | sign-off `clocks` |
 | throughput | at least 3.99 pairs per cycle | 3.9996 | testbench `workload` |
-| SLVT | at most 35% of cells | 2.1% | `make check-targets` |
-| hold buffers | under 10% of cell area | 6.2% | `make check-targets` |
-| static IR drop | 2% per rail | 1.60% (11.2 mV) | sign-off `ir` |
-| utilization | 53% at the start, about 1.3:1 | 53.6% after scan, die 328.8 x 253.8 um | `make check-floorplan` |
+| label latency | at most 100 row times | 64.06 row times (workload); full-height frames in `make long` | testbench |
+| SLVT | at most 35% of cells | 3.5% | `make check-targets` |
+| hold buffers | under 10% of cell area | 5.5% | `make check-targets` |
+| static IR drop | 2% per rail | VDD 1.61%, VSS 1.75% (12.3 mV) | sign-off `ir` |
+| outline | die at most 83,438 um2, about 1.3:1 | 328.752 x 253.8 um (83,437 um2), 55.0% utilization | sign-off `goals`, `make check-floorplan` |
 | keep-out, pins, layers, scan | as the plan | all pass; 16 chains, none mixed | `make check-floorplan`, `make check-scan` |
 | DRC, LVS, routing | clean | 0 violations, LVS 7 of 7 | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 86.7%, 80% | sign-off `mutants` |
-| cells | about 52,000 (estimate) | 72,721 logic cells after synthesis at 32 positions | sign-off `size`, runs/synth-first.rst |
-| power | \- | 161.0 mW on the workload (120 mW SRAM estimates) | sign-off `power` |
+| mutants | 85% of all, 70% of control | 96.7%, 90% | sign-off `mutants` |
+| cells | about 52,000 (estimate) | 73,236 cells in the synthesized netlist, 72,721 of them without buffers and ties | sign-off `size` |
+| power | \- | 161.4 mW on the workload at TT (119.8 mW SRAM estimates) | sign-off `power` |
+| SRAM paths | worst into and out of each SRAM kind | setup at least +351.2 ps (SS), hold into the macros at least +19.2 ps (FF) | `make sram-paths`, `runs/sram-paths.rst` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
-reference model, the RTL at 32 seam positions, the testbench (ten runs, all
-passing on the RTL and on the synthesized and routed netlists), constraints
-for both modes, synthesis, the layout from floorplan to GDS with scan, clock
-tree and routing, and the hand-off views (`make views`). **RTL freeze** is
-declared at commit `f182950`; the outline (die 328.752 x 253.8 um) is fixed
-with it. A later RTL change needs a report, a review finding or a failing
-test as its reason.
+reference model, the RTL at 32 seam positions (**RTL freeze** at commit
+`f182950`, unchanged since), the testbench (ten runs on the RTL and on the
+synthesized and routed netlists, and four full-height runs in `make long`),
+constraints for both modes, synthesis, the layout from floorplan to GDS with
+scan, clock tree and routing, the hand-off views (`make views`, listed in
+`doc/integration.rst`), and the integration notes. Sign-off run 6 ended with
+**SIGNOFF PASS** (29 checks passed; frozen, antenna, levels, faults and
+record had nothing to judge), and every own check passes on that layout.
+Nothing stands in `signoff/pending`.
 
-The whole sign-off run on that layout ended with **SIGNOFF PASS**: 28
-checks passed in both modes at the SS, TT and FF corners, and the five others
-had nothing to judge (no frozen start, no antenna rules in the kit, no
-rebuilt views, no hardened blocks, no listed faults). The project's own
-checks (scan shift, four-state reset, clock tree and cell mix targets,
-floorplan) all pass. The design is signed off at that commit; nothing stands
-in `signoff/pending`.
+Open and known weaknesses:
 
-Open:
-
-* The block has 72,721 logic cells against the estimate of about 52,000 in
-  the statement of work, at every accepted number of seam positions
-  (`runs/synth-first.rst`); the plan's size is corrected, and
-  `SEAM_POSITIONS` is 32, the value nearest the estimate. The locked limits
-  give a planned size of 104,000 cells, twice the statement's figure.
+* The block has 72,721 logic cells against the statement of work's estimate
+  of about 52,000, at every accepted number of seam positions
+  (`runs/synth-first.rst`); `SEAM_POSITIONS` is 32, the value nearest the
+  estimate.
 * The testbench runs at 32 positions only; 48 and 64 are checked only by the
   reference model's own tests.
-* Four mutants of all modules and four of the control logic survive
-  (`runs/mutants-reading.rst`); both bars are met.
+* One mutant of all modules and two of the control logic survive
+  (`runs/mutants-reading.rst`): an edge weight digit of 64 or more, which no
+  run within the bench's time reaches, one that is equivalent in effect, and
+  the timing of a status snapshot that the ports cannot observe.
 * Every timing figure through an SRAM rests on the SRAMs' typical-only views
-  and is an estimate.
+  and is an estimate. Hold into the macros at FF has +19.2 ps to spare
+  (`runs/sram-paths.rst`).
+* The long regression (`make long`) runs on the RTL only, not on a netlist.
+* The floorplan check does not test standard cells against macros; sign-off's
+  placement check does.
+* The abstract blocks M1 to M7 over the whole die, so chip routing may cross
+  the block only on M8 and M9; routing of the chip to the block's pins was
+  not tried.
 * Each lane has one clock gate in the RTL; the clock tree stage copies it by
-  region (132 copies), which the equivalence checks accept.
-* Some review tests run shorter than the review asked, because the testbench
-  has 40 s: R6 on 1 to 3 sub-cell rows instead of 7, R7 with a 150-row stall
-  instead of 300, S1 with an error at row 70 instead of row 2,000
-  (`doc/verification.rst`).
-* The own clock check measures skew and insertion delay of the `clk` tree
-  only, not of `hclk`. The insertion delay at SS leaves 6 ps to its limit.
+  region, which the equivalence checks accept.
 
 ## Building and testing
 
@@ -87,20 +89,24 @@ The test command, run by CI on every landing, is
     make ci
 
 It runs the sign-off command on the sources (lock, design, testbench,
-coverage and mutants), synthesis and the layout flow through placement, equivalence of the
-placed netlist with the RTL, the early sign-off on the placed layout, and the
-floorplan check. `make signoff` rebuilds the block from a clean checkout to
-GDS, runs the whole sign-off and then the project's own checks (`make checks`:
-scan shift, four-state reset, clock tree and cell mix targets, floorplan).
-`make cases` regenerates the testbench's expected results from the reference
-model.
+coverage and mutants), synthesis and the layout flow through placement,
+equivalence of the placed netlist with the RTL, the early sign-off on the
+placed layout, and the floorplan check. `make signoff` rebuilds the block
+from a clean checkout to GDS, the layout picture and the hand-off views,
+runs the whole sign-off (options in `SIGNOFF_ARGS`, such as `--release`),
+then the project's own checks on the final layout (`make checks`: scan shift,
+four-state reset, clock tree and cell mix targets, floorplan), the SRAM path
+table (`make sram-paths`) and the long regression (`make long`), and fails
+if any of them fails. `make cases` regenerates the testbench's expected
+results from the reference model.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD, KLayout,
-Verilator, Yosys and Python 3 with NumPy, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`. The ASAP7
-platform is read from `$FLOW_HOME/platforms/asap7`. Build products go to
-`build/`, which is never committed.
+Verilator, Yosys, ImageMagick's `convert` and Python 3 with NumPy, and the
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`. Build products go to `build/`, which is never
+committed.
 
 ## Contents
 
@@ -109,11 +115,12 @@ platform is read from `$FLOW_HOME/platforms/asap7`. Build products go to
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and simulation models of the SRAMs and the clock gate cell |
 | `model/` | reference model of a lane in Python |
-| `tests/cases/` | expected results of the testbench runs, with their generator |
+| `tests/` | expected results of the testbench runs with their generator, the own checks' benches, the long regression |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout stages (floorplan to GDS) and their settings |
+| `flow/` | layout stages (floorplan to GDS), views and SRAM path scripts, and their settings |
+| `views/` | generated hand-off views: abstract, SS, TT and FF timing models, pin order, scan chain list |
 | `scripts/` | the project's own checks |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | plan, interface, floorplan, verification, checks, design review |
+| `signoff/` | sign-off configuration, the specification's limits |
+| `doc/` | plan, interface, floorplan, integration, verification, checks, design review |
 | `runs/` | table of runs and records of the runs that decided something |
