@@ -14,7 +14,9 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-RELEASE_PENDING
+Release 1.0 is built from a fresh clone with an empty `build/` by
+`make signoff SIGNOFF_ARGS=--release`; its commit, run and figures are
+recorded in `runs/signoff-closure.rst`.
 
 ## Targets and results
 
