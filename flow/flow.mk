@@ -58,11 +58,12 @@ layout-image: doc/layout.png
 $(FLOW_DIR)/scu.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	klayout -zz -rd in_def=$(FLOW_DIR)/final.def -rd top_name=scu -rd out_gds=$@ -r flow/gds.py
 
-# picture of the final layout, drawn large and scaled down
+# picture of the final layout, drawn large and scaled down, without the
+# PNG's date chunks, so that the same layout gives the same file
 doc/layout.png: $(FLOW_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $(FLOW_DIR))/layout.png \
 	  IMAGE_WIDTH=2400 openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
-	convert $(FLOW_DIR)/layout.png -resize 640x -colors 48 $@
+	convert $(FLOW_DIR)/layout.png -resize 640x -colors 48 -define png:exclude-chunks=date,time $@
 
 # timing of a stage in the functional mode, as sign-off reads it
 # one corner a session, slow then fast
