@@ -274,6 +274,14 @@ scan chain list         shift         ``flow/handoff.tcl``                      
 scan cell order         shift         ``flow/handoff.tcl``                             ``scu_scan_cells.csv``    949 kB   no
 ======================  ============  ===============================================  ========================  =======  ==============================
 
+The platform gives the wires one set of resistances and capacitances for
+every corner: sign-off's own extraction of the reference layout held the same
+80.8 pF of wire capacitance at SS, TT and FF (run 6). One SPEF therefore
+serves all three corners, and a chip session reads it once for each corner
+(``read_spef -corner``). It is the flow's extraction, which read the ``clk``
+insertion delay 6.2 ps (2.3%) below sign-off's on this layout
+(``runs/clock-tree.rst``).
+
 The block's constraints find the register at the mean clock arrival by
 procedures of the sign-off command (``at_mean_arrival``). Integration has no
 copy of them, so the hand-off constraints name the register that those
