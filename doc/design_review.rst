@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below has a
-failing case that was worked through the plan, the fix now in the
+The plan's design review, made before design work from the requirements and
+the plan alone, gave the findings below. Each has a failing case worked
+through the plan, the fix now in the
 specification, and the test or run that covers it. A second reading of the
 plan added findings S1 to S5. Test names are runs of the testbench
 (``+test=NAME``) unless another check is named. Runs whose names begin with
