@@ -261,7 +261,11 @@ The times are wall times of ``make long`` at commit 1b99173, with the
 simulator on 4 threads, on an idle machine. The four runs took 1 min 17 s
 together, and 2 min 27 s under a load of about 16 on the machine's 15
 cores. The simulator takes about 0.65 million ``clk`` cycles per second on
-long_workload, so it serves here and no other simulator is needed.
+long_workload, so it serves here and no other simulator is needed. In the
+release run (``make signoff`` from a fresh clone of release 1.0, commit
+70ef1bd, ``runs/signoff-closure.rst``) the four runs passed in 34.5, 9.3,
+60.6 and 24.8 s, 129 s together, with nothing else running; why they were
+slower than at 1b99173 was not looked into.
 
 With the blender always ready, the longest label latency in long_workload is
 64.06 row times. The check applies the interface's bound of 65 row times

@@ -26,6 +26,7 @@ ct-d        (trial)     32         routed     +44.3    +41.0 / +14.4        0   
 flow-6      ec55f38     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       clock-tree.rst
 flow-7      686d5dd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
 sram-2      686d5dd     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           sram-paths.rst
+flow-8      70ef1bd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -38,7 +39,9 @@ commit after it (ddfafc3), each with the settings that its record gives.
 Runs sram-1 and sram-2 time only the paths into and out of the SRAMs of the
 flow-5 and flow-7 layouts, on sign-off's extraction of each. Run flow-7
 rebuilt the flow-6 layout from synthesis, with the same stage figures, for
-the hand-off views and sign-off runs 6 and 7.
+the hand-off views and sign-off run 6. Run flow-8 is the release build, from
+a fresh clone of release 1.0, with the same DEF as flow-7; sign-off run 7
+judged it.
 
 Records:
 

@@ -113,3 +113,49 @@ at SS fell from 349.9 ps to 275.9 ps and its skew from 46.0 ps to 34.2 ps.
 
 Not run on this layout: the comparison of the SRAM path table with
 sign-off's own path reports, which was made on the layout of f39e97b.
+
+Run 7: release 1.0
+------------------
+
+Release 1.0 is commit 70ef1bd. A fresh clone of it, with ``build/`` a link
+to a new empty folder and an empty ``HOME``, ran
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_ARGS=--release
+
+which rebuilt the block from synthesis to GDS, the layout picture and the
+views (run flow-8), and then ran the whole sign-off with the release bars,
+the own checks on the final layout, the SRAM path table and the long
+regression:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 337 s
+   PASS  gatesim      20 of 20 items passed, 4044 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, levels, faults
+   check-scan: PASS 16 chains, 19244 cells, 1359 shift cycles
+   check-xprop-rtl: PASS ...
+   check-xprop-netlist: PASS ...
+   check-targets: PASS worst of both corners: clk skew 34.2 ps, clk insertion delay 275.9 ps,
+     hclk skew 3.8 ps, hclk insertion delay 115.0 ps, SLVT share 3.5 %, hold buffer area 5.5 %
+   check_floorplan: all checks passed
+   long: PASS
+   make signoff: PASS
+
+``make signoff`` took 4,519 s in all, with at most 11 GB in its largest process, on 15 cores with
+nothing else running: synthesis 20 s, the layout stages 109 s (clock tree
+32 s, detailed route 15 s, ECO 23 s), GDS and picture about a minute, the
+views about 30 s, sign-off about 4,050 s, the own checks about a minute, the
+SRAM table 10 s and the long regression 129 s (long_workload 34.5 s,
+long_label_wait 9.3 s, long_stall 60.6 s, long_framing 24.8 s).
+
+Every sign-off figure equals that of run 6 but the bench's processor time
+(43.4 s against 33.6 s), and the record check found all 17 recorded figures
+within 2%. The final DEF is byte for byte that of run 6 (SHA-256 starting
+4695e132), the six views equal the committed ones, and the rebuilt layout
+picture equals the committed file, so the clone was left unchanged. The GDS
+files of the two builds differ in bytes and were not compared further. The
+SRAM path table equals that of ``runs/sram-paths.rst``.

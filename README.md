@@ -14,16 +14,23 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-Release 1.0 is built from a fresh clone with an empty `build/` by
-`make signoff SIGNOFF_ARGS=--release`; its commit, run and figures are
-recorded in `runs/signoff-closure.rst`.
+**Release 1.0 is commit `70ef1bd`.** From a fresh clone of it with an empty
+`build/` and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release` rebuilt
+the block from synthesis to GDS, the layout picture and the hand-off views,
+and ended with **SIGNOFF PASS** (`scu: 30 passed; not applicable: frozen,
+antenna, levels, faults`, release bars applied, nothing open), every own
+check passing and the long regression passing, in 4,519 s (sign-off run 7 of
+`runs/signoff-closure.rst`). The picture above is of that layout. Later
+commits change only documents and records.
 
 ## Targets and results
 
-Figures come from sign-off run 6 (`runs/signoff-closure.rst`, main figures
-in `runs/signoff.csv`) on the layout of commit `686d5dd` (run flow-7 of
-`runs/runs.rst`), and from the project's own checks on that layout. Figures
-that rest on the SRAMs' typical-only timing views are estimates.
+Figures come from the release run (sign-off run 7 of
+`runs/signoff-closure.rst`, with `make signoff` from a fresh clone of
+`70ef1bd`, run flow-8 of `runs/runs.rst`) and the project's own checks in
+it; run 6 on the same DEF (commit `686d5dd`) recorded the same figures in
+`runs/signoff.csv`. Figures that rest on the SRAMs' typical-only timing
+views are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -55,10 +62,10 @@ reference model, the RTL at 32 seam positions (**RTL freeze** at commit
 synthesized and routed netlists, and four full-height runs in `make long`),
 constraints for both modes, synthesis, the layout from floorplan to GDS with
 scan, clock tree and routing, the hand-off views (`make views`, listed in
-`doc/integration.rst`), and the integration notes. Sign-off run 6 ended with
-**SIGNOFF PASS** (29 checks passed; frozen, antenna, levels, faults and
-record had nothing to judge), and every own check passes on that layout.
-Nothing stands in `signoff/pending`.
+`doc/integration.rst`), and the integration notes. The release run ended with
+**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults had
+nothing to judge), and every own check passes on that layout. Nothing stands
+in `signoff/pending`.
 
 Open and known weaknesses:
 
