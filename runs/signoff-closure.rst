@@ -117,6 +117,13 @@ sign-off's own path reports, which was made on the layout of f39e97b.
 Run 7: release 1.0
 ------------------
 
+A first release build, from a fresh clone of commit 944059a, was stopped
+after its views and layout picture: the views equalled the committed ones,
+but the rebuilt ``doc/layout.png`` differed from the committed file in its
+PNG date chunks alone (no pixel differed), which left the clone changed. The
+picture has since been written without those chunks (commit 1759c27), and
+the release was built again from a later commit.
+
 Release 1.0 is commit 70ef1bd. A fresh clone of it, with ``build/`` a link
 to a new empty folder and an empty ``HOME``, ran
 
