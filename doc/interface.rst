@@ -197,7 +197,9 @@ Registers
 ---------
 
 All registers are 32 bits wide. Unlisted bits read as zero and ignore
-writes.
+writes. Only the offsets in the table are mapped, so 0x024 to 0x0FC and 0x140
+to 0xFFC are unmapped. ID is present from release 1.1, and release 1.0 leaves
+0x020 unmapped as well.
 
 =========  ===============  ====  ================================================================
 offset     name             type  fields
@@ -210,6 +212,7 @@ offset     name             type  fields
 0x014      SEAM_WEIGHTS     RW    [7:0] step penalty Ws, reset 32; [15:8] temporal weight Wt, reset 4
 0x018      MOTION_THRESH    RW    [7:0] mean threshold Tm, reset 4; [13:8] spread threshold Ts, reset 3
 0x01C      HYSTERESIS       RW    [2:0] motion set count Hs, reset 2; [6:4] motion clear count Hc, reset 3; [10:8] label count Hl, reset 2
+0x020      ID               RO    [7:0] minor revision, 1; [15:8] major revision, 1; [23:16] SEAM_POSITIONS of the build, 32; [27:24] lanes, 4
 0x100+16k  FRAMES<k>        RO    frames of lane *k* taken complete
 0x104+16k  LABELS<k>        RO    labels of lane *k* sent
 0x108+16k  STALLS<k>        RO    cycles of lane *k* with ``pix<k>_valid`` high and ``pix<k>_ready`` low
@@ -276,3 +279,19 @@ gate opens, the lane is held in reset for 4 cycles, and it then waits for a
 ``sof``; its first frame has no valid previous frame. An enable that arrives
 during a flush is remembered, and the restart follows once the last label has
 been taken. The counters keep counting across a disable.
+
+Identification
+~~~~~~~~~~~~~~
+
+Driver and blender set-up software reads ID to identify the build. A label
+runs from 0 to SEAM_POSITIONS - 1, and SEAM_POSITIONS ranges from 32 to 64
+across derivatives of the block, while the revision changes with each
+engineering change. The build with SEAM_POSITIONS = 32 reads 0x04200101.
+
+ID is a constant. It has no reset and does not depend on the core, so a read
+in the first data cycle after the fabric reset ends returns it, as does a read
+during or after a core reset or while ``clk`` is stopped. A data phase that is
+pending during the fabric reset is held and then completed as for every
+register. Like other writes to read-only registers, a write to ID is ignored
+with OKAY. It changes no other register, so ENABLE keeps its value and the next
+COMMIT starts no lane because of it.
