@@ -1,0 +1,712 @@
+"""Functional patch of a routed netlist towards a resynthesized one.
+
+Both netlists are simulated on the same random values of their common
+leaves (register outputs, macro outputs and input ports). An endpoint
+(register data pin, macro or clock gate input, output port) whose function
+differs gets the resynthesized netlist's cone, built from the routed
+netlist's own nets wherever one of them already has the function of a cone
+net, so that only the changed part is copied. Gates of the routed netlist
+that then drive nothing are removed. The patch is written as Tcl lists for
+the layout step, and the patched netlist is simulated again to show that
+every endpoint now has the resynthesized function.
+"""
+
+import argparse
+import gzip
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+WORDS = 512
+SEED = 20261223
+
+# liberty
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text, re.M):
+            name = match.group(1)
+            if name in cells:
+                continue
+            body = group_body(text, match.end() - 1)
+            sequential = re.search(r"^\s*(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body, re.M) is not None
+            pins = {}
+            for pin in re.finditer(r"^\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", body, re.M):
+                pin_body = group_body(body, pin.end() - 1)
+                pin_body_top = strip_groups(pin_body)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)\"?", pin_body_top)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body_top)
+                pins[pin.group(1)] = (direction.group(1) if direction else "input",
+                                      function.group(1) if function else None)
+            cells[name] = {"sequential": sequential, "pins": pins}
+    return cells
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    raise ValueError("unbalanced liberty group")
+
+
+def strip_groups(body):
+    out = []
+    depth = 0
+    for char in body:
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        elif depth == 0:
+            out.append(char)
+    return "".join(out)
+
+
+def compile_function(expression):
+    """Liberty boolean expression to a Python expression over pin arrays."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!'*&+|^()01]", expression)
+    out = []
+    for index, token in enumerate(tokens):
+        if token in ("*", "&"):
+            out.append("&")
+        elif token in ("+", "|"):
+            out.append("|")
+        elif token == "^":
+            out.append("^")
+        elif token == "!":
+            out.append("~")
+        elif token == "'":
+            out.insert(len(out) - 1 if out[-1] != ")" else matching_open(out), "~")
+        elif token == "0":
+            out.append("ZERO")
+        elif token == "1":
+            out.append("ONE")
+        elif token in ("(", ")"):
+            out.append(token)
+        else:
+            out.append("p['%s']" % token)
+        if index + 1 < len(tokens):
+            following = tokens[index + 1]
+            ends = token not in ("*", "&", "+", "|", "^", "!", "(")
+            starts = following not in ("*", "&", "+", "|", "^", ")", "'")
+            if ends and starts:
+                out.append("&")
+    return " ".join(out)
+
+
+def matching_open(out):
+    depth = 0
+    for index in range(len(out) - 1, -1, -1):
+        if out[index] == ")":
+            depth += 1
+        elif out[index] == "(":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ValueError("unbalanced function")
+
+# netlist
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
+PORT = re.compile(r"^\s*(input|output|inout)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+class Netlist:
+    def __init__(self, path, library):
+        with open(path) as handle:
+            text = handle.read()
+        module = text[text.index("module "):]
+        self.inputs = []
+        self.outputs = []
+        for match in PORT.finditer(module):
+            names = [plain(n) for n in match.group(5).split(",")]
+            bits = [None]
+            if match.group(2):
+                high, low = int(match.group(3)), int(match.group(4))
+                step = -1 if high >= low else 1
+                bits = list(range(high, low + step, step))
+            for name in names:
+                for bit in bits:
+                    full = name if bit is None else "%s[%d]" % (name, bit)
+                    (self.inputs if match.group(1) == "input" else self.outputs).append(full)
+        self.cells = {}
+        self.pins = {}
+        for match in INSTANCE.finditer(module):
+            master, name, body = match.groups()
+            if master in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            name = plain(name)
+            self.cells[name] = master
+            connections = {}
+            for pin, net in CONNECTION.findall(body):
+                if net.startswith("{"):
+                    bits = [plain(n) for n in net.strip("{} \n").split(",")]
+                    for index, bit in enumerate(bits):
+                        connections["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
+                elif net:
+                    connections[pin] = plain(net)
+            self.pins[name] = connections
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, connections in self.pins.items():
+            info = library.get(self.cells[name])
+            for pin, net in connections.items():
+                direction = pin_direction(info, pin)
+                if direction == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in self.inputs:
+            self.driver[port] = ("<port>", port)
+        for port in self.outputs:
+            self.loads[port].append(("<port>", port))
+
+    def is_leaf_cell(self, name):
+        info = self.library.get(self.cells[name])
+        return info is None or info["sequential"]
+
+
+def pin_direction(info, pin):
+    if info is None:
+        return "output" if pin in MACRO_OUTPUTS else "input"
+    return info["pins"].get(pin, ("input", None))[0]
+
+
+MACRO_OUTPUTS = set("rd_out[%d]" % bit for bit in range(256))
+
+# simulation
+
+def leaf_key(netlist, net):
+    if net in ("1'b0", "1'h0"):
+        return "const:0"
+    if net in ("1'b1", "1'h1"):
+        return "const:1"
+    cell, pin = netlist.driver.get(net, (None, None))
+    if cell is None:
+        return "undriven:" + net
+    if cell == "<port>":
+        return "port:" + pin
+    if netlist.is_leaf_cell(cell):
+        return "cell:%s:%s" % (cell, pin)
+    return None
+
+
+def leaf_values(key, rng_cache, held):
+    if key in rng_cache:
+        return rng_cache[key]
+    if key == "const:0" or key in held:
+        value = np.zeros(WORDS, dtype=np.uint64)
+    elif key == "const:1":
+        value = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
+    else:
+        seed = (hash_key(key) ^ SEED) & 0xFFFFFFFF
+        generator = np.random.default_rng(seed)
+        value = biased_words(generator)
+    rng_cache[key] = value
+    return value
+
+
+def hash_key(key):
+    value = 2166136261
+    for char in key.encode():
+        value = ((value ^ char) * 16777619) & 0xFFFFFFFF
+    return value
+
+
+def biased_words(generator):
+    # words of several one-densities, so that wide decodes are seen true
+    raw = generator.integers(0, 2**63, size=(5, WORDS), dtype=np.int64).astype(np.uint64)
+    raw = raw | (generator.integers(0, 2, size=(5, WORDS), dtype=np.int64).astype(np.uint64) << np.uint64(63))
+    words = raw[0].copy()
+    quarter = WORDS // 8
+    for band in range(8):
+        segment = slice(band * quarter, (band + 1) * quarter)
+        depth = band // 2 + 1
+        value = raw[0][segment]
+        for extra in range(1, depth + 1):
+            value = value & raw[extra][segment]
+        if band % 2:
+            value = ~value
+        words[segment] = value
+    return words
+
+
+class Simulator:
+    def __init__(self, netlist, functions, held):
+        self.netlist = netlist
+        self.functions = functions
+        self.held = held
+        self.values = {}
+        self.cache = {}
+
+    def net(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            key = leaf_key(self.netlist, current)
+            if key is not None:
+                self.values[current] = leaf_values(key, self.cache, self.held)
+                stack.pop()
+                continue
+            cell, pin = self.netlist.driver[current]
+            connections = self.netlist.pins[cell]
+            master = self.netlist.cells[cell]
+            inputs = [n for p, n in connections.items()
+                      if pin_direction(self.netlist.library[master], p) != "output"]
+            missing = [n for n in inputs if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            arguments = {p: self.values[n] for p, n in connections.items()
+                         if pin_direction(self.netlist.library[master], p) != "output"}
+            self.values[current] = self.functions[(master, pin)](arguments)
+            stack.pop()
+        return self.values[net]
+
+
+def function_table(library):
+    ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
+    zeros = np.zeros(WORDS, dtype=np.uint64)
+    table = {}
+    for master, info in library.items():
+        if info["sequential"]:
+            continue
+        for pin, (direction, function) in info["pins"].items():
+            if direction == "output" and function is not None:
+                code = compile(compile_function(function), master + "/" + pin, "eval")
+                table[(master, pin)] = (lambda code: lambda p: eval(code, {"ONE": ones, "ZERO": zeros, "p": p}))(code)
+    return table
+
+
+def endpoints(netlist):
+    """Endpoint name to the net that it reads."""
+    points = {}
+    for port in netlist.outputs:
+        points["port:" + port] = port
+    for cell, connections in netlist.pins.items():
+        if not netlist.is_leaf_cell(cell):
+            continue
+        master = netlist.cells[cell]
+        info = netlist.library.get(master)
+        for pin, net in connections.items():
+            if pin_direction(info, pin) == "output" or pin in ("CLK", "clk", "SE", "SI"):
+                continue
+            points["pin:%s:%s" % (cell, pin)] = net
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--resynthesized", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=["scan_en"])
+    parser.add_argument("--inserted", nargs="*", default=["scan_out"])
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.liberty)
+    functions = function_table(library)
+    routed = Netlist(arguments.routed, library)
+    new = Netlist(arguments.resynthesized, library)
+    held = set("port:" + port for port in arguments.hold)
+
+    for netlist, label in ((routed, "routed"), (new, "resynthesized")):
+        unknown = sorted(set(m for m in netlist.cells.values() if m not in library and not m.startswith("fakeram")))
+        if unknown:
+            sys.exit("patch: %s netlist has cells without a liberty model: %s" % (label, " ".join(unknown[:10])))
+
+    routed_sim = Simulator(routed, functions, held)
+    new_sim = Simulator(new, functions, held)
+    new_sim.cache = routed_sim.cache
+
+    routed_points = endpoints(routed)
+    new_points = endpoints(new)
+    missing = sorted(set(new_points) - set(routed_points))
+    if missing:
+        sys.exit("patch: endpoints of the resynthesized netlist missing in the routed one: %s" % " ".join(missing[:10]))
+
+    inserted = tuple("port:%s[" % port for port in arguments.inserted) + tuple("port:%s" % port for port in arguments.inserted)
+    for points in (routed_points, new_points):
+        for point in [p for p in points if p.startswith(inserted)]:
+            del points[point]
+
+    changed = []
+    for point in sorted(new_points):
+        if not np.array_equal(new_sim.net(new_points[point]), routed_sim.net(routed_points[point])):
+            changed.append(point)
+
+    # rectification points: routed nets that, given the function of a
+    # resynthesized net, put right every changed endpoint that they reach
+    # and no other, so that the enables and selects are patched rather than
+    # the registers' whole cones
+    substitutions = find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_points, changed)
+    overridden = set()
+    for point_net, _ in substitutions:
+        overridden |= fanout_nets(routed, point_net)
+
+    # routed nets by function, for reuse, leaving out those behind a
+    # rectification point, whose function the patch changes
+    by_function = {}
+    for net in list(routed.driver):
+        if routed.driver[net][0] == "<port>" and net in held:
+            continue
+        if net in overridden:
+            continue
+        value = routed_sim.net(net)
+        by_function.setdefault(value.tobytes(), net)
+
+    new_cells = []
+    new_nets = []
+    connections = []
+    built = {}
+    count = [0]
+
+    def build(net):
+        if net in built:
+            return built[net]
+        value = new_sim.net(net)
+        found = by_function.get(value.tobytes())
+        key = leaf_key(new, net)
+        if key is not None and key.startswith("cell:"):
+            found = routed_pin_net(routed, key)
+        if found is not None:
+            built[net] = found
+            return found
+        if key is not None:
+            sys.exit("patch: no routed net for the leaf %s" % key)
+        cell, pin = new.driver[net]
+        master = new.cells[cell]
+        count[0] += 1
+        instance = "eco1_cell_%d" % count[0]
+        output = "eco1_net_%d" % count[0]
+        built[net] = output
+        new_cells.append((instance, master, cell))
+        new_nets.append(output)
+        for input_pin, input_net in new.pins[cell].items():
+            if pin_direction(library[master], input_pin) == "output":
+                continue
+            connections.append((instance, input_pin, build(input_net)))
+        connections.append((instance, pin, output))
+        return output
+
+    rewired = []
+    port_rewired = []
+    fixed = set()
+    for point_net, new_net in substitutions:
+        target = build(new_net)
+        for cell, pin in list(routed.loads[point_net]):
+            if cell == "<port>":
+                port_rewired.append((pin, target))
+            else:
+                rewired.append((cell, pin, point_net, target))
+        fixed |= set(p for p in changed if p in substitution_fixes.get(point_net, ()))
+    for point in changed:
+        if point in fixed:
+            continue
+        target = build(new_points[point])
+        kind, _, rest = point.partition(":")
+        if kind == "port":
+            cell, pin = chain_head(routed, ("<port>", rest))
+        else:
+            cell, pin = chain_head(routed, tuple(rest.rsplit(":", 1)))
+        if cell == "<port>":
+            port_rewired.append((pin, target))
+        else:
+            rewired.append((cell, pin, routed.pins[cell][pin], target))
+
+    # apply to a copy and sweep the gates that drive nothing
+    for cell, pin, old, target in rewired:
+        routed.loads[old].remove((cell, pin))
+        routed.pins[cell][pin] = target
+        routed.loads[target].append((cell, pin))
+    for instance, master, _ in new_cells:
+        routed.cells[instance] = master
+        routed.pins[instance] = {}
+    for instance, pin, net in connections:
+        routed.pins[instance][pin] = net
+        if pin_direction(library[routed.cells[instance]], pin) == "output":
+            routed.driver[net] = (instance, pin)
+        else:
+            routed.loads[net].append((instance, pin))
+    for port, target in port_rewired:
+        sys.exit("patch: an output port without a buffer, %s, is not handled" % port)
+
+    removed = []
+    queue = [c for c in list(routed.cells) if not routed.is_leaf_cell(c)]
+    while queue:
+        cell = queue.pop()
+        if cell not in routed.cells or routed.is_leaf_cell(cell):
+            continue
+        info = library[routed.cells[cell]]
+        outputs = [n for p, n in routed.pins[cell].items() if pin_direction(info, p) == "output"]
+        if any(routed.loads.get(n) for n in outputs):
+            continue
+        removed.append(cell)
+        for pin, net in routed.pins[cell].items():
+            if pin_direction(info, pin) == "output":
+                routed.driver.pop(net, None)
+            else:
+                routed.loads[net].remove((cell, pin))
+                driver = routed.driver.get(net)
+                if driver and driver[0] != "<port>":
+                    queue.append(driver[0])
+        del routed.cells[cell]
+        del routed.pins[cell]
+    new_names = set(i for i, _, _ in new_cells)
+    if new_names & set(removed):
+        sys.exit("patch: new cells drive nothing: %s" % " ".join(sorted(new_names & set(removed))))
+
+    # the patched netlist against the resynthesized one
+    check = Simulator(routed, functions, held)
+    check.cache = routed_sim.cache
+    wrong = [p for p in sorted(new_points)
+             if not np.array_equal(new_sim.net(new_points[p]), check.net(endpoint_net(routed, p)))]
+    for point_net, new_net in substitutions:
+        if not np.array_equal(check.net(built[new_net]), new_sim.net(new_net)):
+            wrong.append("net:" + built[new_net])
+    if wrong:
+        sys.exit("patch: endpoints still differ after the patch: %s" % " ".join(wrong[:10]))
+
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "patch.tcl"), "w") as handle:
+        handle.write("# written by eco/patch.py\n")
+        handle.write("set eco_new_nets {%s}\n" % " ".join(tcl_word(n) for n in new_nets))
+        handle.write("set eco_new_cells {\n%s}\n" % "".join("  {%s %s}\n" % (tcl_word(i), m) for i, m, _ in new_cells))
+        handle.write("set eco_connections {\n")
+        for cell, pin, old, target in rewired:
+            handle.write("  {%s %s %s}\n" % (tcl_word(cell), pin, tcl_word(target)))
+        for instance, pin, net in connections:
+            handle.write("  {%s %s %s}\n" % (tcl_word(instance), pin, tcl_word(net)))
+        handle.write("}\n")
+        handle.write("set eco_port_connections {}\n")
+        handle.write("set eco_removed_cells {\n%s}\n" % "".join("  %s\n" % tcl_word(c) for c in sorted(removed)))
+    with open(os.path.join(arguments.out, "patch.txt"), "w") as handle:
+        handle.write("endpoints whose function changed: %d\n" % len(changed))
+        for point in changed:
+            handle.write("  %s\n" % point)
+        handle.write("cells added: %d\n" % len(new_cells))
+        masters = defaultdict(int)
+        for _, master, _ in new_cells:
+            masters[master] += 1
+        for master in sorted(masters):
+            handle.write("  %-28s %d\n" % (master, masters[master]))
+        handle.write("cells added, by the resynthesized cell they copy:\n")
+        for instance, master, source in new_cells:
+            handle.write("  %-16s %-28s %s\n" % (instance, master, source))
+        handle.write("pins moved to a patch net: %d\n" % len(rewired))
+        for cell, pin, old, target in rewired:
+            handle.write("  %s/%s: %s -> %s\n" % (cell, pin, old, target))
+        handle.write("cells removed, driving nothing: %d\n" % len(removed))
+        for cell in sorted(removed):
+            handle.write("  %s\n" % cell)
+        handle.write("endpoints compared after the patch: %d, differing: 0\n" % len(new_points))
+    print("patch: %d endpoints changed, %d cells added, %d pins moved, %d cells removed, %d endpoints equal after the patch"
+          % (len(changed), len(new_cells), len(rewired), len(removed), len(new_points)))
+
+
+substitution_fixes = {}
+_fanout_cache = {}
+
+
+def fanout_nets(netlist, net):
+    """Nets that depend on net through combinational cells."""
+    if net in _fanout_cache:
+        return _fanout_cache[net]
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        for cell, pin in netlist.loads.get(current, ()):
+            if cell == "<port>" or netlist.is_leaf_cell(cell):
+                continue
+            info = netlist.library[netlist.cells[cell]]
+            for out_pin, out_net in netlist.pins[cell].items():
+                if pin_direction(info, out_pin) == "output" and out_net not in seen:
+                    seen.add(out_net)
+                    stack.append(out_net)
+    _fanout_cache[net] = seen
+    return seen
+
+
+def reached_endpoints(netlist, nets):
+    points = set()
+    for net in nets:
+        for cell, pin in netlist.loads.get(net, ()):
+            if cell == "<port>":
+                points.add("port:" + pin)
+            elif netlist.is_leaf_cell(cell) and pin not in ("CLK", "clk", "SE", "SI"):
+                points.add("pin:%s:%s" % (cell, pin))
+    return points
+
+
+def fanin_nets(netlist, net):
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or driver[0] == "<port>" or netlist.is_leaf_cell(driver[0]):
+            continue
+        info = netlist.library[netlist.cells[driver[0]]]
+        for pin, input_net in netlist.pins[driver[0]].items():
+            if pin_direction(info, pin) != "output":
+                stack.append(input_net)
+    return seen
+
+
+def popcount(words):
+    return int(np.unpackbits(words.view(np.uint8)).sum())
+
+
+def find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_points, changed, candidates_per_net=4):
+    functions = routed_sim.functions
+    for net in list(routed.driver):
+        routed_sim.net(net)
+    base = dict(routed_sim.values)
+    for net in list(routed.driver):
+        routed_sim.net(net)
+    order = {net: index for index, net in enumerate(base)}
+    target = {p: new_sim.net(new_points[p]) for p in new_points}
+    remaining = set(changed)
+    fixed_nets = set()
+    substitutions = []
+
+    known = set(v.tobytes() for v in base.values())
+    new_cone = set()
+    for point in changed:
+        new_cone |= fanin_nets(new, new_points[point])
+    fresh = sorted(n for n in new_cone if leaf_key(new, n) is None and new_sim.net(n).tobytes() not in known)
+    if not fresh:
+        return substitutions
+    fresh_values = np.stack([new_sim.net(n) for n in fresh])
+
+    def evaluate(point_net, value):
+        override = {point_net: value}
+        for net in sorted(fanout_nets(routed, point_net), key=order.get):
+            if net in fixed_nets:
+                continue
+            cell, pin = routed.driver[net]
+            master = routed.cells[cell]
+            info = routed.library[master]
+            inputs = {p: override.get(n, base[n]) for p, n in routed.pins[cell].items()
+                      if pin_direction(info, p) != "output"}
+            override[net] = functions[(master, pin)](inputs)
+        gain = set()
+        broken = 0
+        for point in reached_endpoints(routed, list(override)):
+            if point not in target:
+                continue
+            net = routed_points[point]
+            equal = np.array_equal(override.get(net, base[net]), target[point])
+            if point in remaining and equal:
+                gain.add(point)
+            elif point not in remaining and not equal:
+                broken += 1
+        return gain, broken, override
+
+    outputs = set(routed.outputs)
+    while remaining:
+        cone = set()
+        for point in remaining:
+            cone |= fanin_nets(routed, routed_points[point])
+        candidates = [n for n in sorted(cone) if leaf_key(routed, n) is None and n not in fixed_nets and n not in outputs]
+        best = None
+        for net in candidates:
+            distance = np.unpackbits((fresh_values ^ base[net]).view(np.uint8), axis=1).sum(axis=1)
+            for index in np.argsort(distance, kind="stable")[:candidates_per_net]:
+                if distance[index] == 0:
+                    continue
+                gain, broken, override = evaluate(net, fresh_values[index])
+                if broken or not gain:
+                    continue
+                score = (len(gain), -len(fanout_nets(routed, net)))
+                if best is None or score > best[0]:
+                    best = (score, net, fresh[index], gain, override)
+        if best is None:
+            break
+        _, net, new_net, gain, override = best
+        base.update(override)
+        fixed_nets.add(net)
+        remaining -= gain
+        substitution_fixes[net] = gain
+        substitutions.append((net, new_net))
+        print("patch: %s takes the function of %s, %d endpoints right" % (net, new_net, len(gain)))
+    return substitutions
+
+
+def routed_pin_net(routed, key):
+    _, cell, pin = key.split(":", 2)
+    if cell not in routed.pins or pin not in routed.pins[cell]:
+        sys.exit("patch: the routed netlist has no %s/%s" % (cell, pin))
+    return routed.pins[cell][pin]
+
+
+def endpoint_net(netlist, point):
+    kind, _, rest = point.partition(":")
+    if kind == "port":
+        return rest
+    cell, pin = rest.rsplit(":", 1)
+    return netlist.pins[cell][pin]
+
+
+def chain_head(netlist, load):
+    """The first buffer of a chain that serves only this load, or the load."""
+    cell, pin = load
+    while True:
+        net = rest_net(netlist, cell, pin)
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            return cell, pin
+        master = netlist.cells[driver[0]]
+        info = netlist.library.get(master)
+        if info is None or info["sequential"] or not master.startswith(("BUF", "HB")):
+            return cell, pin
+        if len(netlist.loads[net]) != 1:
+            return cell, pin
+        cell, pin = driver[0], "A"
+
+
+def rest_net(netlist, cell, pin):
+    if cell == "<port>":
+        return pin
+    return netlist.pins[cell][pin]
+
+
+def tcl_word(name):
+    if re.fullmatch(r"[\w.$\[\]/:-]+", name) and "[" not in name and "$" not in name:
+        return name
+    return "{" + name + "}"
+
+
+if __name__ == "__main__":
+    main()
