@@ -587,57 +587,70 @@ if {[llength $new_cells] > 0} {
 }
 step_done "placement"
 
-# routing of the changed nets
-set rerouted [route_changed [dict keys $changed]]
-step_done "routing"
-
 # design rules of the new cells
 # The copied cells keep the sizes that synthesis gave them before there were
-# wires, so slew and load are repaired on them alone, with every start cell
-# held, and the new cells are legalized and their nets routed again.
-extract_wires reports/after $corners
+# wires, so slew and load are repaired on them alone, on placement estimates
+# with a margin for the extraction, every start cell held. Resized cells and
+# new buffers are legalized again before the one routing pass.
+set eco_slew_margin 15
+estimate_parasitics -placement
 set_dont_touch [get_cells *]
 foreach inst $new_cells {
   unset_dont_touch [get_cells [$inst getName]]
 }
 set masters_before [lmap inst $new_cells {[$inst getMaster] getName}]
-global_route -start_incremental
-repair_design
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_dont_touch [get_cells *]
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
 set rule_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
     lappend rule_cells $inst
   }
 }
-set resized 0
+set moved_cells $rule_cells
 foreach inst $new_cells master $masters_before {
   if {[[$inst getMaster] getName] ne $master} {
-    incr resized
+    lappend moved_cells $inst
   }
 }
-place_new_cells [concat $new_cells $rule_cells]
-global_connect
-set rule_nets {}
-foreach inst [concat $new_cells $rule_cells] {
+if {[llength $moved_cells] > 0} {
+  place_new_cells $moved_cells
+  global_connect
+}
+foreach inst $rule_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend rule_nets [$net getName]
+      dict set changed [$net getName] $net
     }
   }
 }
-lappend rerouted {*}[route_changed [lsort -unique $rule_nets]]
 set patch_count [llength $new_cells]
 set new_cells [concat $new_cells $rule_cells]
-puts [format "eco: design rules, %d new cells resized and %d buffers added" $resized [llength $rule_cells]]
+puts [format "eco: design rules, %d new cells resized and %d buffers added" \
+  [expr {[llength $moved_cells] - [llength $rule_cells]}] [llength $rule_cells]]
 step_done "design rules"
+
+# routing of the changed nets
+set rerouted [route_changed [dict keys $changed]]
+step_done "routing"
+
+extract_wires reports/after $corners
 
 # hold on the changed paths
 # Only ends that miss the margin are repaired, and no cell of the start is
 # sized, so the repair stays on the changed paths. Where the start already
 # missed the margin, the target is the start's own slack.
-extract_wires reports/after $corners
 set hold_cells {}
 foreach mode {func shift} {
   read_mode $mode
