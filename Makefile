@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/scu.toml
 
-.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan bench cases signoff signoff-run checks views clean
+.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence bench cases signoff signoff-run checks views clean
 
 all: ci
 
@@ -10,6 +10,7 @@ all: ci
 -include flow/flow.mk
 -include scripts/checks.mk
 -include tests/long.mk
+-include eco/eco.mk
 
 # expected results from the reference model
 cases:
@@ -20,11 +21,21 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # continuous integration: sources, the flow through placement, equivalence,
-# the early sign-off on the placed layout, and the floorplan targets
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+# the early sign-off on the placed layout, and the floorplan targets, then
+# the sources of release 1.1 and the equivalence of their netlist. The parts
+# may run side by side (make -j), so each sign-off run has its own folder.
+ECO_CONFIG := signoff/scu_eco1.toml
+
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu
+
+ci-eco-signoff: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu-eco1
+
+ci-eco-equivalence: eco-synth
+	$(MAKE) equivalence SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" EQ_JOB=synth
 
 ci-flow: synth place
 
@@ -32,24 +43,35 @@ ci-equivalence: ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
 
 ci-early: ci-flow
-	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci-scu-early
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
 
 # the whole block from a clean checkout to GDS, the layout picture and the
-# hand-off views, then the whole sign-off, the own checks on the final layout,
-# the SRAM path table and the long regression. Every step runs even when one
-# before it failed, and the target fails at the end if any did.
-# SIGNOFF_ARGS passes options to the sign-off run, for example --release.
+# hand-off views, then release 1.1 as an engineering change on that layout,
+# then the sign-off of both (side by side, in folders of their own), the own
+# checks on both final layouts, the SRAM path table and the long regression
+# on the patched rtl. Every step runs even when one before it failed, and the
+# target fails at the end if any did.
+# SIGNOFF_ARGS passes options to both sign-off runs, for example --release,
+# and ECO_SIGNOFF_ARGS to that of release 1.1 alone, for example --record.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= -j 7
 
-signoff: synth final gds layout-image views
+signoff: synth final gds layout-image views eco-build
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	echo "sign-off of $(CONFIG) and $(ECO_CONFIG), logs in $(BUILD)/signoff-scu.log and $(BUILD)/signoff-scu-eco1.log"; \
+	signoff run $(CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-scu.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff-scu-eco1.log 2>&1 & change=$$!; \
+	wait $$base || status=1; wait $$change || status=1; \
+	cat $(BUILD)/signoff-scu.log $(BUILD)/signoff-scu-eco1.log; \
 	$(MAKE) -k checks CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) sram-paths || status=1; \
-	$(MAKE) long || status=1; \
+	$(MAKE) long LONG_DIR=$(BUILD)/long-eco1 LONG_RTL="$(ECO_RTL_FILES)" LONG_CASES=$(ECO_DIR)/tests/cases \
+	  LONG_BENCH="$(addprefix $(ECO_DIR)/,$(LONG_BENCH))" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 

@@ -109,3 +109,73 @@ review's cases at full size outside the bench's time budget.
      - moderate
      - The reference is fixed in advance: the segment's first luma in the first row of a sub-cell row, else the same segment's mean in the row above, kept in the running-sum word.
      - ``previous_frame`` and ``commit_frames`` (first frames after enable and reset, against the model)
+
+Release 1.1
+-----------
+
+The identification register of release 1.1 is an engineering change, so it
+was reviewed on its own from the requirements, the plan's section on the
+change and the changed interface, by reading only. E1 to E4 came first, and
+E5 to E10 from a second reading. A run named ``eco:`` is a step of the change
+(``make eco-build``), and ``scu-eco1`` names a check of its own sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A 32-bit write of 0x0000000F to 0x020 passes the widened address check and answers OKAY, but the write decode reads only index bits 2:0, which are ENABLE's code for index 8. ENABLE becomes 0xF and the next COMMIT turns on every lane. A change that copies only the read-path cones keeps the old ENABLE cone, and equivalence fails on ``enable[3:0]``.
+     - serious
+     - The write decode and the COMMIT strobe also require index bit 3 to be 0. The change patches every endpoint whose function differs between the 1.0 and the patched netlists, the next state of ENABLE and of the committed set included.
+     - ``registers`` (all ones written to 0x020, then ENABLE, every RW register and ID read back unchanged, and no lane starts after a COMMIT), ``scu-eco1`` ``equiv`` and ``rtl``
+   * - E2
+     - The 1.0 database is filled on every free site, so with every start cell locked the new cells find no site.
+     - serious
+     - Fill is removed around the new cells before placement and placed again after routing. Sign-off's placement comparison does not count fill cells, so only the removed gates are frozen exceptions.
+     - ``scu-eco1`` ``frozen`` and ``placement``, ``eco:`` layout step (cells added, removed and moved)
+   * - E3
+     - 1.0 and 1.1 would share the committed views, and the 1.1 read-data arcs differ by more than the rebuild tolerance, so one of the two rebuild checks fails or the 1.1 views are never compared.
+     - moderate
+     - The 1.1 views are committed in a folder of their own, compared by the change's own rebuild entries. The 1.0 views and entries are unchanged.
+     - ``rebuilt`` of both configurations
+   * - E4
+     - The plan quoted the short ``hclk`` to ``ahb_hrdata`` arc (350 to 400 ps). The long arcs to ``ahb_hrdata`` and ``ahb_hreadyout`` are 610 to 655 ps at SS, so the read path has about 190 ps to give against 848 ps, not about 450.
+     - minor
+     - Figure corrected. The patched path is judged on the change's own extracted timing.
+     - ``scu-eco1`` ``slack`` and ``clocks``, ``eco:`` timing before and after (worst ``ahb_`` path)
+   * - E5
+     - If the ENABLE leg of the read select decodes only index bits 2:0, a read of 0x020 with ENABLE at 0xF returns 0x0420010F.
+     - moderate
+     - ID takes priority in the read select whenever index bit 3 is set outside the counter space.
+     - every run with background reads (one read in eight goes to ID while lanes are enabled), ``registers`` (ID, 0x120, ID, ENABLE back to back)
+   * - E6
+     - Copying the whole fan-in cones of the changed endpoints (the COMMIT strobe reaches 74 committed-set flip-flops, and the read mux of each data bit has up to 23 inputs) gives several hundred cells, beyond the plan's 30 to 60 and the fill window that it implies.
+     - moderate
+     - The patch replaces the few nets (write strobe, commit strobe, address check, five read-data nets) whose new function puts every changed endpoint right, and copies only the part of their new cones that has no existing net of the same function. Design rules and hold are repaired on the new cells alone.
+     - ``eco:`` patch step (cells added and removed against the goals), ``scu-eco1`` ``goals``, ``electrical`` and ``slack``
+   * - E7
+     - Equivalence of the database with the resynthesized netlist shows only that the copy is faithful, not that the patched RTL is met.
+     - moderate
+     - The resynthesized netlist is proved equal to the patched RTL in CI, and sign-off's RTL check compares the final netlist with the patched RTL as well.
+     - ``ci-eco-equivalence``, ``scu-eco1`` ``rtl`` and ``equiv``
+   * - E8
+     - "After the fabric reset ends" can be read as the rise of ``hrst_n`` or as the release two cycles later, which differ in wait states for a read issued at once.
+     - minor
+     - The interface counts the end of the reset from the release, two ``hclk`` cycles after the pin rises, as it does for every register, and a transfer before that is held.
+     - ``fabric_reset`` (ID read in the first cycles after the reset, and a data phase held over the reset)
+   * - E9
+     - A write decode without the counter-space term would let a write of all ones to 0x100 land in ENABLE and one to 0x104 strobe COMMIT.
+     - minor
+     - None needed: the write decode already requires the counter-space bit low, and the patch keeps it.
+     - ``registers`` (all ones written to STATUS and every counter, read back, STATUS checked)
+   * - E10
+     - The statement of work plans 48 seam positions, while the ID table gives 32.
+     - minor
+     - None needed: the block is built at 32 positions (see the plan's size section), and the field is the build's parameter.
+     - every run (ID compared in all 32 bits with the value of the 32-position build)
