@@ -58,3 +58,5 @@ Records:
   SRAM role at SS and FF.
 * ``signoff-closure.rst``: the sign-off runs of the SLVT clock tree and the
   release run.
+* ``eco-1.1.rst``: the engineering change of release 1.1, its patch, goals,
+  the two layout builds and their partial sign-off runs.

@@ -14,6 +14,18 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
+**Release 1.1 is not signed off.** It adds the read-only ID register at
+0x020 (`doc/interface.rst`) as an engineering change on the routed 1.0
+database: patches in `eco/` applied to copies of `rtl/` and `tb/`, a logic
+patch of 75 cells, the layout change `make eco-build`, the sign-off
+configuration `signoff/scu_eco1.toml`, views in `views-1.1/` and the picture
+`doc/layout-1.1.png` (commit `b6fdb36`, `runs/eco-1.1.rst`). Partial sign-off
+runs of its layout passed frozen, placement, routing, LVS, equivalence,
+electrical and timing, and miss the goal on rerouted nets (386 against 300,
+listed in `signoff/pending`). No whole sign-off run and no release run of
+1.1 were made. `make signoff` still rebuilds release 1.0 and signs it off
+first.
+
 **Release 1.0 is commit `70ef1bd`.** From a fresh clone of it with an empty
 `build/` and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release` rebuilt
 the block from synthesis to GDS, the layout picture and the hand-off views,
