@@ -61,15 +61,15 @@ were not made.
 Timing of the changed database, from the layout step's own extraction (one
 corner a session):
 
-=================================  ===========  ===========
-figure                             1.0          1.1 (eco-2)
-=================================  ===========  ===========
-func setup, SS / FF                +64.7 / +279.5 ps  +64.7 / +279.3 ps
-func hold, SS / FF                 +41.5 / +14.6 ps   +41.5 / +14.6 ps
-shift setup, SS / FF               +701.0 / +829.9 ps  +701.0 / +829.9 ps
-worst ``ahb_`` setup, SS           +198.1 ps (``ahb_hrdata[11]``)  +107.6 ps (``ahb_hrdata[12]``)
-worst ``ahb_`` hold, FF            +20.1 ps (``ahb_hwrite``)  +19.9 ps (``ahb_hready``)
-=================================  ===========  ===========
+========================  ==============================  ==============================
+figure                    1.0                             1.1 (eco-2)
+========================  ==============================  ==============================
+func setup, SS / FF       +64.7 / +279.5 ps               +64.7 / +279.3 ps
+func hold, SS / FF        +41.5 / +14.6 ps                +41.5 / +14.6 ps
+shift setup, SS / FF      +701.0 / +829.9 ps              +701.0 / +829.9 ps
+worst ``ahb_`` setup, SS  +198.1 ps (``ahb_hrdata[11]``)  +107.6 ps (``ahb_hrdata[12]``)
+worst ``ahb_`` hold, FF   +20.1 ps (``ahb_hwrite``)       +19.9 ps (``ahb_hready``)
+========================  ==============================  ==============================
 
 The 1.1 LEF differs from the 1.0 LEF in obstruction shapes only.
 

@@ -27,6 +27,8 @@ flow-6      ec55f38     32         routed     +64.7    +41.5 / +14.6        0   
 flow-7      686d5dd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
 sram-2      686d5dd     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           sram-paths.rst
 flow-8      70ef1bd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
+eco-1       b6fdb36     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
+eco-2       b6fdb36     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack

@@ -76,8 +76,12 @@ constraints for both modes, synthesis, the layout from floorplan to GDS with
 scan, clock tree and routing, the hand-off views (`make views`, listed in
 `doc/integration.rst`), and the integration notes. The release run ended with
 **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults had
-nothing to judge), and every own check passes on that layout. Nothing stands
-in `signoff/pending`.
+nothing to judge), and every own check passes on that layout. Release 1.1
+(the ID register as an engineering change) is open: its layout passed the
+partial sign-off runs of `runs/eco-1.1.rst` at commit `b6fdb36`, misses the
+goal on rerouted nets (386 against 300, the one row of `signoff/pending`), and
+has had no whole sign-off run and no release run. The target figures below
+the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
