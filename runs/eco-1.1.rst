@@ -53,8 +53,15 @@ new cells alone, before the one routing pass. Sign-off ``electrical``,
    PASS  electrical   19 of 19 items passed
    fail nets_rerouted: 386 (at most 300)
 
-cells added 81, removed 78, moved 0, resized 0. The miss is the goal's: it
-left out the neighbouring nets whose wires the router moves. It stands in
+cells added 81, removed 78, moved 0, resized 0. The miss is the goal's.
+A comparison of the NETS sections of the 1.0 and 1.1 DEFs (net by net, the
+routing text after ``+ ROUTED``) gives 227 nets whose wires changed, 81 new
+nets and 78 nets gone with the dead gates: 386, sign-off's figure, so
+sign-off counts new and removed nets as rerouted. Of the 227, 209 are in the
+layout step's own list and 18 are neighbours that the router moved. The
+goal counted only the 284 nets whose pins the patch changes. Without the 18
+neighbours this patch would still give 368, so holding the neighbours' wires
+cannot meet the goal; the goal was not raised, and the miss stands in
 ``signoff/pending``. A whole sign-off run of ``eco-2`` and the release run
 were not made.
 
