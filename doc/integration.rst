@@ -343,3 +343,44 @@ period raised from 845.55 to 870 ps, the VDD and VSS pins moved to M8 and one
 chain's length changed, it failed 3 of 6, with ``1 entries differ ...
 (870.00000 against 845.55115)`` for the model and ``differs from`` for the
 other two. A built file that is missing is reported as an error.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one read-only register, ID at 0x020, added
+as an engineering change on the routed 1.0 layout (``make eco-build``, record
+in ``runs/eco-1.1.rst``). Ports, pins, pin order, outline, floorplan, clock
+tree, scan chains, supplies and every placed 1.0 cell are those of 1.0;
+sign-off's ``frozen`` check compares them with the 1.0 layout.
+
+Register map. The register table of the interface document (Registers) holds
+for 1.1 as it stands: 0x000 to 0x01C as in 1.0, ID at 0x020 (RO, value
+0x04200101: lanes 4, 32 seam positions, major revision 1, minor revision 1),
+0x024 to 0x0FC unmapped, the counters from 0x100. A write to ID is ignored
+with OKAY, a size other than 32 bits at 0x020 gets ERROR, and a read returns
+the value in its first data cycle whatever the state of either reset or of
+``clk``. Software that finds 0x020 unmapped (an ERROR response) talks to
+release 1.0.
+
+Views. ``make eco-views`` writes the same set of views as ``make views``,
+by the same scripts and corners, into ``build/eco/flow/views/``; the six
+committed ones are in ``views-1.1/``, and ``views/`` stays the set of 1.0.
+Compared with 1.0 (files of commit 33085c3):
+
+======================  ===================================================
+view                    1.1 against 1.0
+======================  ===================================================
+abstract (LEF)          differs in obstruction shapes only: same size,
+                        pins, pin shapes and layers
+timing models           differ in their figures: the ``hclk`` minimum period
+                        grew from 892.2 to 923.9 ps at SS (618.5 to 641.0 ps
+                        at TT, 467.8 to 483.6 ps at FF) against its period of
+                        1,876 ps; the ``clk`` minimum period is 876.3 ps at
+                        SS as before
+pin order               equal
+scan chain list         equal: the change adds no flip-flop
+GDS, netlist, SPEF      rebuilt, not committed
+======================  ===================================================
+
+A chip built with the 1.0 views takes the 1.1 block without a change of
+floorplan or pin plan; its timing should be run again with the 1.1 models.

@@ -333,6 +333,63 @@ Readings of the specification
 * STATUS.APPLIED may lag the ``sof`` at the port by up to 64 cycles in the
   input buffer plus the snapshot refresh.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ID register (interface document, Registers). Its bench
+is ``tb/scu_tb.sv`` and ``tests/cases/gen_cases.py`` with the patch
+``eco/tb.patch`` applied to copies in ``build/eco/`` (``make eco-sources``);
+``tb/`` and ``tests/`` stay those of release 1.0. Every run above stays in
+the patched bench and gains these checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - ID in every run
+     - every read of 0x020 returns 0x04200101 in all 32 bits; every eighth
+       background read of the register poll goes to ID in place of the
+       address drawn, and a background read that gets ERROR fails
+   * - ID after each reset
+     - core_reset reads ID in the first or the second data cycle after each
+       ``rst_n`` pulse, next to a counter read, with no wait state;
+       fabric_reset reads it next to STATUS in the first cycles after each
+       ``hrst_n`` pulse; enable reads it with ``rst_n`` held low and with
+       ``clk`` stopped
+   * - ID held over the fabric reset
+     - fabric_reset holds an ID read's data phase behind the dummy slave
+       during ``hrst_n`` and expects it completed with OKAY and the value,
+       then a second ID read and the reset values
+   * - ID in the register run
+     - 8- and 16-bit reads and writes of 0x020 and its unaligned addresses
+       get ERROR; 0x024 to 0x0FC (every word), 0x140, 0x144, 0x200, 0x800
+       and 0xFFC stay unmapped, and no refused write starts a configuration
+       transfer; a write of all ones to ID gets OKAY, after which ENABLE, the
+       other five RW registers and ID read back unchanged, and a COMMIT with
+       every lane disabled starts no lane for 200 cycles; a burst of ID, the
+       counter at 0x120 that shares its index bits 5:2, ID, ENABLE, ID and
+       STATUS gets no ERROR, ID reads its value and the counter and ENABLE
+       (both at 0 then) read 0
+
+The new run ``edge_weights`` (``+test=edge_weights +seed=11``) covers the
+upper half of the edge weight field, which no run of 1.0 sets above 63
+(survivor 29 of 1.0, mutants reading). It runs three frames of 36 rows on
+every lane of scene seed 32, whose seam corridor crosses a side of the box,
+with random gaps and ``label_ready`` on lanes 1 to 3. The generator draws the
+edge weight of frame *n* from 64 to 127, 128 to 191 and 192 to 255 and keeps
+a draw only when, by the model, every lane's labels of that frame change
+when any set bit of bits 7:6 reads as zero, and change in 4 rows or more
+when both do. It draws 76, 136 and 194. The expected results come from the
+model through the patched generator (``gen_cases.py --only edge_weights``),
+run by ``make eco-sources``.
+
+The patched bench runs on the patched RTL in sign-off configuration
+``scu-eco1`` (``bench``, ``coverage``, ``mutants``, ``gatesim``) and in
+``make ci``; ``make signoff`` runs the long regression on the patched RTL.
+Figures are in the release 1.1 record (``runs/eco-1.1.rst``).
+
 Not covered
 -----------
 

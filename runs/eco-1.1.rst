@@ -90,6 +90,78 @@ Coverage and mutants of it passed (run ``mut-1.1``): survivors 29, 102 and
 10 of a digit product needs an edge strength of 342 or more, which on this
 scene lies only at the box sides next to the zero-difference interior, so
 the seam never takes it. Not checked: equivalence of the final netlist with
-the patched RTL by the team's own equivalence job ended undecided after 17
+the patched RTL by the project's own equivalence job ended undecided after 17
 minutes on the first build (registers paired by name failed in the scan
 netlist), while sign-off's ``equiv`` and ``rtl`` passed on that build.
+
+Release run
+-----------
+
+From a fresh clone of commit 33085c3, with ``build/`` a link to a new empty
+folder and an empty ``HOME``, ``make signoff SIGNOFF_ARGS=--release`` ran for
+6,816 s and ended with ``make signoff: FAIL``, because the change is not
+signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 386 (at most 300) [open: ...]
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scu-eco1: run once with --record, and commit it
+   SIGNOFF FAIL scu-eco1 (not signed off): 28 passed; failed: goals, record; not applicable: lock, antenna, levels, faults
+
+``lock`` had nothing to compare in the clone. The rebuilt 1.0 DEF has
+SHA-256 ``4695e13267cc0bf8...``, byte-identical to the release 1.0 build,
+and the change's DEF ``5e8c46fb88e071b8...`` equals that of the ``eco-2``
+build. Every other check of ``scu-eco1`` passed: frozen 7/7, placement,
+routing, DRC (0 violations), LVS 7/7, equiv, rtl, slack 36/36, electrical
+19/19, clocks, crossings, power, IR, bench 15/15, gatesim 22/22, coverage and
+mutants. The missing record is written by a separate ``--record`` run of the
+same layout (below). The
+own checks passed on both layouts (scan shift: 16 chains, 19,244 cells;
+four-state on RTL and netlist; clock and cell-mix targets; floorplan), as
+did the SRAM path table and the long regression on the patched RTL (four
+runs, ``long_workload`` 4.0000 pairs per cycle, 64.06 row times).
+
+Sign-off figures of the release run, 1.0 (``scu``) against 1.1
+(``scu-eco1``), per mode and corner, in ps:
+
+=====================  ===================  ===================
+figure                 1.0                  1.1
+=====================  ===================  ===================
+func setup SS/TT/FF    +70.9/+218.9/+278.9  +70.9/+218.6/+278.4
+func hold SS/TT/FF     +41.0/+25.2/+14.4    +41.0/+25.2/+14.4
+shift setup SS/TT/FF   +703.2/+788.4/+831.0 +703.1/+788.4/+831.0
+shift hold SS/TT/FF    +41.0/+25.2/+14.4    +41.0/+25.2/+14.4
+clock slew (TT)        25.9                 26.0
+port skew (clk)        15.6                 15.6
+=====================  ===================  ===================
+
+Other sign-off figures, 1.0 against 1.1: synthesized netlist 73,236 against
+71,424 cells (the resynthesized 1.1 netlist, which equivalence judges the
+change against), placed cells 92,000 against 92,003, cell area 13,714.8
+against 13,715.4 um2, wire length 562,287 against 564,298 um, vias 818,884
+against 819,864, wire capacitance 80.78 against 81.08 pF, power on the
+workload 161.378 against 161.380 mW, IR drop 1.75% on both, coverage 100%
+lines and 99.59% branches on both, mutants 96.7% of all and 90% of control
+on both, with survivors 29, 102 and 107.
+
+Clock figures of the own check ``check-targets`` on sign-off's extraction
+of each layout, worst of SS and FF:
+
+===========================  ========  ========
+figure                       1.0       1.1
+===========================  ========  ========
+``clk`` skew                 34.2 ps   34.2 ps
+``clk`` insertion delay      275.9 ps  276.3 ps
+``hclk`` skew                3.8 ps    3.8 ps
+``hclk`` insertion delay     115.0 ps  115.6 ps
+SLVT share of cells          3.5%      3.5%
+hold buffer share of area    5.5%      5.5%
+===========================  ========  ========
+
+The clock tree's cells are frozen (``frozen``, clock tree item), and no clock
+net is among the nets whose wires changed (the DEF comparison above). Where
+the 0.4 and 0.6 ps of insertion delay come from was not traced; new wires
+beside the tree's wires in the extraction are one possible cause.

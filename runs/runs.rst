@@ -29,6 +29,9 @@ sram-2      686d5dd     32         routed     +351.2   +96.4 / +19.2        0   
 flow-8      70ef1bd     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       signoff-closure.rst
 eco-1       b6fdb36     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
 eco-2       b6fdb36     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
+flow-9      33085c3     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.1.rst
+eco-3       33085c3     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
+sram-3      33085c3     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           eco-1.1.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -44,6 +47,12 @@ rebuilt the flow-6 layout from synthesis, with the same stage figures, for
 the hand-off views and sign-off run 6. Run flow-8 is the release build, from
 a fresh clone of release 1.0, with the same DEF as flow-7; sign-off run 7
 judged it.
+
+Runs flow-9, eco-3 and sram-3 are the release run of 1.1, from a fresh clone
+of commit 33085c3: flow-9 rebuilt the flow-8 DEF byte for byte, eco-3 the
+eco-2 DEF byte for byte, and sram-3 gave the figures of sram-2. The two
+sign-off runs of that release and the ``--record`` run of eco-2 are in
+``eco-1.1.rst``.
 
 Records:
 
