@@ -165,3 +165,21 @@ The clock tree's cells are frozen (``frozen``, clock tree item), and no clock
 net is among the nets whose wires changed (the DEF comparison above). Where
 the 0.4 and 0.6 ps of insertion delay come from was not traced; new wires
 beside the tree's wires in the extraction are one possible cause.
+
+Recorded run
+------------
+
+After the release run, ``signoff run signoff/scu_eco1.toml --record -j 12``
+judged the same layout (the eco-2 DEF) in the working tree at commit
+81ab4ed, without the release bars, in 4,046 s:
+
+.. code-block:: text
+
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 386 (at most 300) [open: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN scu-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+Its 15 figures, now the ``scu-eco1`` rows of ``runs/signoff.csv``, equal
+those of the release run. With that row committed, the release bars would
+leave only the goal open; no release run was made again to show it.

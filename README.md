@@ -19,12 +19,20 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 database: patches in `eco/` applied to copies of `rtl/` and `tb/`, a logic
 patch of 75 cells, the layout change `make eco-build`, the sign-off
 configuration `signoff/scu_eco1.toml`, views in `views-1.1/` and the picture
-`doc/layout-1.1.png` (commit `b6fdb36`, `runs/eco-1.1.rst`). Partial sign-off
-runs of its layout passed frozen, placement, routing, LVS, equivalence,
-electrical and timing, and miss the goal on rerouted nets (386 against 300,
-listed in `signoff/pending`). No whole sign-off run and no release run of
-1.1 were made. `make signoff` still rebuilds release 1.0 and signs it off
-first.
+`doc/layout-1.1.png` (commit `b6fdb36`, `runs/eco-1.1.rst`). The release run
+of commit `33085c3` (a fresh clone, an empty `build/` and `HOME`,
+`make signoff SIGNOFF_ARGS=--release`, 6,816 s) rebuilt 1.0 byte for byte
+and gave **SIGNOFF PASS** for `scu`, and for `scu-eco1` **SIGNOFF FAIL**:
+28 checks passed (frozen, DRC, LVS, equivalence, timing, electrical, power,
+IR, bench, gate-level simulation, coverage, mutants among them), the goal on
+rerouted nets failed (386 against 300, the one row of `signoff/pending`: the
+goal left out the new and removed nets that sign-off counts, so no layout of
+this patch can meet it), and `record` failed for want of a recorded row.
+A later `--record` run of the same layout wrote that row
+(`runs/signoff.csv`) and ended SIGNOFF OPEN, with the goal the one open
+item. Every own check passed on both
+layouts, and the long regression on the patched RTL passed. 1.1 timing
+equals 1.0's within 0.6 ps (`runs/eco-1.1.rst`, release run).
 
 **Release 1.0 is commit `70ef1bd`.** From a fresh clone of it with an empty
 `build/` and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release` rebuilt
@@ -77,10 +85,10 @@ scan, clock tree and routing, the hand-off views (`make views`, listed in
 `doc/integration.rst`), and the integration notes. The release run ended with
 **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults had
 nothing to judge), and every own check passes on that layout. Release 1.1
-(the ID register as an engineering change) is open: its layout passed the
-partial sign-off runs of `runs/eco-1.1.rst` at commit `b6fdb36`, misses the
-goal on rerouted nets (386 against 300, the one row of `signoff/pending`), and
-has had no whole sign-off run and no release run. The target figures below
+(the ID register as an engineering change) is open: its release run at
+commit `33085c3` passed every check but the goal on rerouted nets (386
+against 300, the one row of `signoff/pending`) and the missing record, and
+every own check on its layout. The target figures below
 the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
@@ -116,13 +124,23 @@ The test command, run by CI on every landing, is
 It runs the sign-off command on the sources (lock, design, testbench,
 coverage and mutants), synthesis and the layout flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout, and the floorplan check. `make signoff` rebuilds the block
+placed layout, and the floorplan check; for release 1.1 it runs the
+sign-off command's lock, design, testbench, coverage and mutants on the
+patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
+RTL's synthesized netlist with that RTL. `make signoff` rebuilds release 1.0
 from a clean checkout to GDS, the layout picture and the hand-off views,
-runs the whole sign-off (options in `SIGNOFF_ARGS`, such as `--release`),
-then the project's own checks on the final layout (`make checks`: scan shift,
-four-state reset, clock tree and cell mix targets, floorplan), the SRAM path
-table (`make sram-paths`) and the long regression (`make long`), and fails
-if any of them fails. `make cases` regenerates the testbench's expected
+builds the 1.1 change on that database (`make eco-build`: patched sources,
+synthesis, logic patch, layout change, GDS, picture and views), runs the
+whole sign-off of both configurations side by side (options in
+`SIGNOFF_ARGS` for both, such as `--release`, and in `ECO_SIGNOFF_ARGS` for
+the change alone), then the project's own checks on both final layouts
+(`make checks` and `make eco-checks`: scan shift, four-state reset, clock
+tree and cell mix targets, floorplan), the SRAM path table
+(`make sram-paths`) and the long regression on the patched RTL
+(`make long`), and fails if any of them fails. The two sign-off runs side by
+side used up to 33 GB of memory together (sampled every 20 s in the
+release run of 1.1); a third sign-off run beside them was stopped by the
+system for want of memory. `make cases` regenerates the testbench's expected
 results from the reference model.
 
 The project needs the installed sign-off command `signoff` (its verdict is
@@ -144,6 +162,8 @@ committed.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout stages (floorplan to GDS), views and SRAM path scripts, and their settings |
 | `views/` | generated hand-off views: abstract, SS, TT and FF timing models, pin order, scan chain list |
+| `views-1.1/` | the same views of the release 1.1 layout |
+| `eco/` | release 1.1: RTL and testbench patches, the logic patch and layout change scripts, the change's make include |
 | `scripts/` | the project's own checks |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
 | `signoff/` | sign-off configuration, the specification's limits |
