@@ -171,7 +171,8 @@ Recorded run
 
 After the release run, ``signoff run signoff/scu_eco1.toml --record -j 12``
 judged the same layout (the eco-2 DEF) in the working tree at commit
-81ab4ed, without the release bars, in 4,046 s:
+33085c3, whose changes then were in documents only, without the release
+bars, in 4,046 s:
 
 .. code-block:: text
 

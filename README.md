@@ -87,8 +87,8 @@ scan, clock tree and routing, the hand-off views (`make views`, listed in
 nothing to judge), and every own check passes on that layout. Release 1.1
 (the ID register as an engineering change) is open: its release run at
 commit `33085c3` passed every check but the goal on rerouted nets (386
-against 300, the one row of `signoff/pending`) and the missing record, and
-every own check on its layout. The target figures below
+against 300, the one row of `signoff/pending`) and the record, which a later
+`--record` run wrote, and every own check on its layout. The target figures below
 the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
