@@ -182,5 +182,18 @@ bars, in 4,046 s:
    SIGNOFF OPEN scu-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
 
 Its 15 figures, now the ``scu-eco1`` rows of ``runs/signoff.csv``, equal
-those of the release run. With that row committed, the release bars would
-leave only the goal open; no release run was made again to show it.
+those of the release run.
+
+With those rows committed (commit d91f096), ``signoff run
+signoff/scu_eco1.toml --release -j 12`` on the same layout, in the working
+tree with its own ``--out``, ran for 4,277 s:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL scu-eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+Under the release bars the goal on rerouted nets is the one check that fails.
+This run is of the change's configuration alone, not a ``make signoff``
+from a fresh clone.

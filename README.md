@@ -30,7 +30,8 @@ goal left out the new and removed nets that sign-off counts, so no layout of
 this patch can meet it), and `record` failed for want of a recorded row.
 A later `--record` run of the same layout wrote that row
 (`runs/signoff.csv`) and ended SIGNOFF OPEN, with the goal the one open
-item. Every own check passed on both
+item, and a run of `signoff/scu_eco1.toml --release` alone at commit
+`d91f096` then failed on that goal only (30 passed). Every own check passed on both
 layouts, and the long regression on the patched RTL passed. 1.1 timing
 equals 1.0's within 0.6 ps (`runs/eco-1.1.rst`, release run).
 
