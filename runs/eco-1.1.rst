@@ -93,6 +93,15 @@ the seam never takes it. Not checked: equivalence of the final netlist with
 the patched RTL by the project's own equivalence job ended undecided after 17
 minutes on the first build (registers paired by name failed in the scan
 netlist), while sign-off's ``equiv`` and ``rtl`` passed on that build.
+Two more tries of that job in a scratch folder, on the eco-2 routed netlist
+(scan outputs taken off) against the patched RTL, with 3 threads, were not
+decided either: with the 1.0 synthesis stages as hints in place of the
+resynthesized netlist's, INCONCLUSIVE (no-reset) after about 10 minutes,
+30,294 registers without a partner; in mode ``reset`` with ``rst_n`` and
+``hrst_n`` held at 0 for 20 cycles, INCONCLUSIVE when its budget of 3,600 s
+ran out. The project's own equivalence of the routed 1.1 netlist therefore
+stays undecided, which counts as not passed; sign-off's ``equiv`` and
+``rtl`` passed on eco-2 in the release run.
 
 Release run
 -----------

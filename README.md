@@ -94,6 +94,15 @@ the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
+* Release 1.1 misses its goal on rerouted nets (386 against 300,
+  `signoff/pending`), so it is not signed off.
+* The project's own equivalence job on the routed 1.1 netlist against the
+  patched RTL ended undecided in three tries (`runs/eco-1.1.rst`); sign-off's
+  `equiv` and `rtl` pass on it.
+* The patched bench's `edge_weights` run covers edge weights of 64 to 255 but
+  does not kill survivor 29, which needs edge strengths that the scene has
+  only beside the box interior.
+
 * The block has 72,721 logic cells against the statement of work's estimate
   of about 52,000, at every accepted number of seam positions
   (`runs/synth-first.rst`); `SEAM_POSITIONS` is 32, the value nearest the
