@@ -35,6 +35,8 @@ item, and a run of `signoff/scu_eco1.toml --release` alone at commit
 layouts, and the long regression on the patched RTL passed. 1.1 timing
 equals 1.0's within 0.6 ps (`runs/eco-1.1.rst`, release run).
 
+![layout of release 1.1, patch cells marked](doc/layout-1.1.png)
+
 **Release 1.0 is commit `70ef1bd`.** From a fresh clone of it with an empty
 `build/` and an empty `HOME`, `make signoff SIGNOFF_ARGS=--release` rebuilt
 the block from synthesis to GDS, the layout picture and the hand-off views,
