@@ -36,17 +36,19 @@ $(ECO_DIR)/synth/scu.v: $(ECO_DIR)/rtl/scu_regs.sv FORCE
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
 endif
 
-# the logic patch: the cones whose function changed, copied from the
-# resynthesized netlist onto the routed netlist of release 1.0
+# the logic patch: the endpoints whose function changed, put right at a few
+# rectification points by one gate of the old net and existing nets where
+# one will do, else by the cone copied from the resynthesized netlist, on
+# the routed netlist of release 1.0
 ECO_LIBERTY = $(filter-out %fakeram_256x128.lib %fakeram7_2048x39.lib,$(SLOW_LIBS))
 
 $(ECO_DIR)/patch/inputs.sum: eco/patch.py $(ECO_DIR)/synth/scu.v $(FLOW_DIR)/final.odb FORCE
 	@mkdir -p $(@D)
-	@md5sum eco/patch.py $(ECO_DIR)/synth/scu.v $(FLOW_DIR)/final.v > $@.new
+	@md5sum eco/patch.py $(ECO_DIR)/synth/scu.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sum
-	PYTHONHASHSEED=0 python3 eco/patch.py --routed $(FLOW_DIR)/final.v --resynthesized $(ECO_DIR)/synth/scu.v \
+	PYTHONHASHSEED=0 python3 eco/patch.py --routed $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --resynthesized $(ECO_DIR)/synth/scu.v \
 	  --liberty $(ECO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
 	@tail -1 $(@D)/patch.log
 

@@ -329,6 +329,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en"])
     parser.add_argument("--inserted", nargs="*", default=["scan_out"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", help="routed DEF, for the places of the cells")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -416,11 +417,214 @@ def main():
         connections.append((instance, pin, output))
         return output
 
+    # A rectification point keeps its old logic where one gate of its old
+    # net and one other net gives the new function: the other net is an
+    # existing net of the routed netlist (none of them behind a point), or
+    # failing that a net of the resynthesized netlist built as above. Only
+    # where no such gate exists is the point's whole new cone built.
+    # nor a net that a held input reaches, such as the scan enable's tree,
+    # whose function the simulation sees only in one mode
+    forbidden = set(arguments.hold)
+    for port in arguments.hold:
+        forbidden |= fanout_nets(routed, port)
+    for point_net, _ in substitutions:
+        forbidden.add(point_net)
+        forbidden |= fanout_nets(routed, point_net)
+    routed_names = [n for n in sorted(routed.driver) if n not in forbidden and n not in arguments.hold]
+    routed_matrix = np.stack([routed_sim.net(n) for n in routed_names])
+    new_names = sorted(n for n in new.driver if n not in arguments.hold)
+    new_matrix = np.stack([new_sim.net(n) for n in new_names])
+    places = read_places(arguments.def_file) if arguments.def_file else {}
+
+    def build_cost(net, seen):
+        if net in built or net in seen:
+            return 0
+        value = new_sim.net(net)
+        key = leaf_key(new, net)
+        if by_function.get(value.tobytes()) is not None or key is not None:
+            return 0
+        seen.add(net)
+        cell, pin = new.driver[net]
+        master = new.cells[cell]
+        return 1 + sum(build_cost(n, seen) for p, n in new.pins[cell].items()
+                       if pin_direction(library[master], p) != "output")
+
+    def place_of(netlist, net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            return None
+        return places.get(driver[0])
+
+    def matches(matrix, care, wanted):
+        head = slice(0, 8)
+        rows = np.nonzero(np.all((matrix[:, head] & care[head]) == (wanted[head] & care[head]), axis=1))[0]
+        return [int(r) for r in rows if np.array_equal(matrix[r] & care, wanted & care)]
+
+    ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
+    gates = (
+        # master, function of (point, other), care set, wanted other; None: not possible
+        ("AND2x2_ASAP7_75t_R", lambda o, t: (o, t) if not (t & ~o).any() else None),
+        ("OR2x2_ASAP7_75t_R", lambda o, t: (~o, t) if not (~t & o).any() else None),
+        ("NAND2x1_ASAP7_75t_R", lambda o, t: (o, ~t) if not (~t & ~o).any() else None),
+        ("NOR2x1_ASAP7_75t_R", lambda o, t: (~o, ~t) if not (t & o).any() else None),
+        ("XOR2x1_ASAP7_75t_R", lambda o, t: (ones, o ^ t)),
+        ("XNOR2x1_ASAP7_75t_R", lambda o, t: (ones, ~(o ^ t))),
+    )
+
+    def rectify(point_net, new_net):
+        old = substitution_old[point_net]
+        wanted_value = new_sim.net(new_net)
+        exact = matches(routed_matrix, ones, wanted_value)
+        if exact:
+            print("patch: %s takes the existing net %s" % (point_net, routed_names[exact[0]]))
+            return routed_names[exact[0]]
+        here = place_of(routed, point_net)
+        best = None
+        for master, need in gates:
+            wanted = need(old, wanted_value)
+            if wanted is None:
+                continue
+            care, other = wanted
+            for inverted in (False, True):
+                goal = ~other if inverted else other
+                for row in matches(routed_matrix, care, goal):
+                    name = routed_names[row]
+                    there = place_of(routed, name)
+                    distance = abs(there[0] - here[0]) + abs(there[1] - here[1]) if here and there else 10 ** 9
+                    score = (1 + inverted, distance, name)
+                    if best is None or score < best[0]:
+                        best = (score, master, inverted, ("routed", name))
+                for row in matches(new_matrix, care, goal):
+                    name = new_names[row]
+                    score = (1 + inverted + build_cost(name, set()), 10 ** 9, name)
+                    if best is None or score < best[0]:
+                        best = (score, master, inverted, ("new", name))
+        if best is None or best[0][0] > 1:
+            pair = rectify_by_pair(point_net, old, wanted_value, here)
+            if pair is not None and (best is None or pair[0] < best[0][0]):
+                return pair[1]()
+        if best is None or best[0][0] >= build_cost(new_net, set()):
+            print("patch: %s gets the whole cone of %s" % (point_net, new_net))
+            return build(new_net)
+        (cells, _, _), master, inverted, (source, name) = best
+        other = name if source == "routed" else build(name)
+        if inverted:
+            count[0] += 1
+            instance = "eco1_cell_%d" % count[0]
+            output = "eco1_net_%d" % count[0]
+            new_cells.append((instance, "INVx1_ASAP7_75t_R", "inverter of " + other))
+            new_nets.append(output)
+            connections.append((instance, "A", other))
+            connections.append((instance, "Y", output))
+            other = output
+        count[0] += 1
+        instance = "eco1_cell_%d" % count[0]
+        output = "eco1_net_%d" % count[0]
+        new_cells.append((instance, master, "gate of %s and %s" % (point_net, name)))
+        new_nets.append(output)
+        connections.append((instance, "A", point_net))
+        connections.append((instance, "B", other))
+        connections.append((instance, "Y", output))
+        print("patch: %s gets %s of itself and %s%s%s, %d cells" % (
+            point_net, master, "not " if inverted else "", name, "" if source == "routed" else " (built)", cells))
+        return output
+
+    # Failing one net, a pair of existing nets through one more input: the
+    # point's gate and the pair's gate merge into one cell where the library
+    # has it (AND3, OR3, AO21, OA21 and their inverses), or a two-input
+    # cell makes the pair's function. The pairs come from the point's own
+    # fan-in cone. The gates are of the stronger sizes, since a point is
+    # often a long net, such as one to an output buffer at the edge.
+    merged = {
+        ("AND2x2_ASAP7_75t_R", "and"): ("AND3x2_ASAP7_75t_R", ("A", "B", "C")),
+        ("AND2x2_ASAP7_75t_R", "or"): ("OA21x2_ASAP7_75t_R", ("B", "A1", "A2")),
+        ("OR2x2_ASAP7_75t_R", "and"): ("AO21x2_ASAP7_75t_R", ("B", "A1", "A2")),
+        ("OR2x2_ASAP7_75t_R", "or"): ("OR3x2_ASAP7_75t_R", ("A", "B", "C")),
+        ("NAND2x1_ASAP7_75t_R", "and"): ("NAND3x1_ASAP7_75t_R", ("A", "B", "C")),
+        ("NAND2x1_ASAP7_75t_R", "or"): ("OAI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
+        ("NOR2x1_ASAP7_75t_R", "and"): ("AOI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
+        ("NOR2x1_ASAP7_75t_R", "or"): ("NOR3x1_ASAP7_75t_R", ("A", "B", "C")),
+    }
+    pair_gates = (
+        ("and", "AND2x2_ASAP7_75t_R", lambda a, b: a & b),
+        ("or", "OR2x2_ASAP7_75t_R", lambda a, b: a | b),
+        ("nand", "NAND2x1_ASAP7_75t_R", lambda a, b: ~(a & b)),
+        ("nor", "NOR2x1_ASAP7_75t_R", lambda a, b: ~(a | b)),
+        ("xor", "XOR2x1_ASAP7_75t_R", lambda a, b: a ^ b),
+        ("xnor", "XNOR2x1_ASAP7_75t_R", lambda a, b: ~(a ^ b)),
+    )
+    allowed = set(routed_names)
+
+    def pair_pool(point_net):
+        pool = set()
+        for net in fanin_nets(routed, point_net):
+            if net in allowed:
+                pool.add(net)
+        return sorted(pool)
+
+    def add_cell(master, pins, description):
+        count[0] += 1
+        instance = "eco1_cell_%d" % count[0]
+        output = "eco1_net_%d" % count[0]
+        new_cells.append((instance, master, description))
+        new_nets.append(output)
+        for pin, net in pins:
+            connections.append((instance, pin, net))
+        connections.append((instance, "Y", output))
+        return output
+
+    def rectify_by_pair(point_net, old, wanted_value, here):
+        pool = pair_pool(point_net)
+        if not pool:
+            return None
+        matrix = np.stack([routed_sim.net(n) for n in pool])
+        head = matrix[:, :8]
+        best = None
+        for master, need in gates[:4]:
+            wanted = need(old, wanted_value)
+            if wanted is None:
+                continue
+            care, other = wanted
+            care8, other8 = care[:8], other[:8] & care[:8]
+            for kind, pair_master, function in pair_gates:
+                cells = 1 if (master, kind) in merged else 2
+                if best is not None and cells >= best[0][0]:
+                    continue
+                for first in range(len(pool)):
+                    hits = np.nonzero(np.all((function(head[first], head[first + 1:]) & care8) == other8, axis=1))[0]
+                    for offset in hits:
+                        second = first + 1 + int(offset)
+                        if not np.array_equal(function(matrix[first], matrix[second]) & care, other & care):
+                            continue
+                        places_ = [place_of(routed, pool[first]), place_of(routed, pool[second])]
+                        distance = sum(abs(p[0] - here[0]) + abs(p[1] - here[1]) if here and p else 10 ** 9 for p in places_)
+                        score = (cells, distance, pool[first], pool[second])
+                        if best is None or score < best[0]:
+                            best = (score, master, kind, pair_master, pool[first], pool[second])
+        if best is None:
+            return None
+        score, master, kind, pair_master, first, second = best
+
+        def apply():
+            if (master, kind) in merged:
+                cell_master, pins = merged[(master, kind)]
+                output = add_cell(cell_master, list(zip(pins, (point_net, first, second))),
+                                  "gate of %s, %s and %s" % (point_net, first, second))
+                print("patch: %s gets %s of itself, %s and %s, 1 cell" % (point_net, cell_master, first, second))
+            else:
+                helper = add_cell(pair_master, [("A", first), ("B", second)], "gate of %s and %s" % (first, second))
+                output = add_cell(master, [("A", point_net), ("B", helper)], "gate of %s and %s" % (point_net, helper))
+                print("patch: %s gets %s of itself and %s of %s and %s, 2 cells" % (point_net, master, pair_master, first, second))
+            return output
+        return score[0], apply
+
     rewired = []
     port_rewired = []
     fixed = set()
+    rectified = {}
     for point_net, new_net in substitutions:
-        target = build(new_net)
+        target = rectify(point_net, new_net)
+        rectified[point_net] = target
         for cell, pin in list(routed.loads[point_net]):
             if cell == "<port>":
                 port_rewired.append((pin, target))
@@ -440,6 +644,16 @@ def main():
             port_rewired.append((pin, target))
         else:
             rewired.append((cell, pin, routed.pins[cell][pin], target))
+
+    def net_pins():
+        pins = defaultdict(set)
+        for net, driver in routed.driver.items():
+            pins[net].add(driver)
+        for net, loads in routed.loads.items():
+            pins[net].update(loads)
+        return {net: frozenset(p) for net, p in pins.items() if p}
+
+    pins_before = net_pins()
 
     # apply to a copy and sweep the gates that drive nothing
     for cell, pin, old, target in rewired:
@@ -489,10 +703,17 @@ def main():
     wrong = [p for p in sorted(new_points)
              if not np.array_equal(new_sim.net(new_points[p]), check.net(endpoint_net(routed, p)))]
     for point_net, new_net in substitutions:
-        if not np.array_equal(check.net(built[new_net]), new_sim.net(new_net)):
-            wrong.append("net:" + built[new_net])
+        if not np.array_equal(check.net(rectified[point_net]), new_sim.net(new_net)):
+            wrong.append("net:" + rectified[point_net])
     if wrong:
         sys.exit("patch: endpoints still differ after the patch: %s" % " ".join(wrong[:10]))
+
+    # nets whose pins the patch changes, new nets and nets gone: the nets
+    # that the layout step routes again or takes out
+    pins_after = net_pins()
+    nets_new = sorted(set(pins_after) - set(pins_before))
+    nets_gone = sorted(set(pins_before) - set(pins_after))
+    nets_changed = sorted(n for n in set(pins_before) & set(pins_after) if pins_before[n] != pins_after[n])
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "patch.tcl"), "w") as handle:
@@ -517,7 +738,7 @@ def main():
             masters[master] += 1
         for master in sorted(masters):
             handle.write("  %-28s %d\n" % (master, masters[master]))
-        handle.write("cells added, by the resynthesized cell they copy:\n")
+        handle.write("cells added, with the resynthesized cell that each copies or the nets that each joins:\n")
         for instance, master, source in new_cells:
             handle.write("  %-16s %-28s %s\n" % (instance, master, source))
         handle.write("pins moved to a patch net: %d\n" % len(rewired))
@@ -526,12 +747,19 @@ def main():
         handle.write("cells removed, driving nothing: %d\n" % len(removed))
         for cell in sorted(removed):
             handle.write("  %s\n" % cell)
+        handle.write("nets with changed pins: %d, new nets: %d, nets gone: %d, together %d\n"
+                     % (len(nets_changed), len(nets_new), len(nets_gone), len(nets_changed) + len(nets_new) + len(nets_gone)))
+        for label, names in (("changed", nets_changed), ("new", nets_new), ("gone", nets_gone)):
+            for name in names:
+                handle.write("  %s %s\n" % (label, name))
         handle.write("endpoints compared after the patch: %d, differing: 0\n" % len(new_points))
-    print("patch: %d endpoints changed, %d cells added, %d pins moved, %d cells removed, %d endpoints equal after the patch"
-          % (len(changed), len(new_cells), len(rewired), len(removed), len(new_points)))
+    print("patch: %d endpoints changed, %d cells added, %d pins moved, %d cells removed, %d nets changed, new or gone, %d endpoints equal after the patch"
+          % (len(changed), len(new_cells), len(rewired), len(removed),
+             len(nets_changed) + len(nets_new) + len(nets_gone), len(new_points)))
 
 
 substitution_fixes = {}
+substitution_old = {}
 _fanout_cache = {}
 
 
@@ -655,6 +883,7 @@ def find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_poin
         if best is None:
             break
         _, net, new_net, gain, override = best
+        substitution_old[net] = base[net]
         base.update(override)
         fixed_nets.add(net)
         remaining -= gain
@@ -662,6 +891,26 @@ def find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_poin
         substitutions.append((net, new_net))
         print("patch: %s takes the function of %s, %d endpoints right" % (net, new_net, len(gain)))
     return substitutions
+
+
+def read_places(path):
+    """Cell name to its placed origin, from the COMPONENTS of a DEF."""
+    places = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        sys.exit("patch: no placed cells in %s" % path)
+    return places
 
 
 def routed_pin_net(routed, key):
