@@ -129,9 +129,10 @@ proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The start of a new cell is the centroid of the placed pins on its nets,
-# or of the starts already found for other new cells there, on the nearest
-# row and site.
+# The start of a new cell is the centroid of the pins that it joins, or of
+# the starts already found for other new cells there, on the nearest row and
+# site: the drivers of its input nets and the loads of its output net, so
+# that a net with many loads does not pull a cell that only reads it.
 proc initial_places {insts} {
   global rows row_pitch
   set places {}
@@ -145,9 +146,14 @@ proc initial_places {insts} {
         if {$net eq "NULL" || [$net isSpecial]} {
           continue
         }
+        set output [$iterm isOutputSignal]
         foreach other [$net getITerms] {
           set owner [$other getInst]
           if {$owner eq $inst} {
+            continue
+          }
+          # an input pin joins the net's driver, an output pin the loads
+          if {!$output && ![$other isOutputSignal]} {
             continue
           }
           if {[dict exists $places [$owner getName]]} {
@@ -157,7 +163,9 @@ proc initial_places {insts} {
           }
         }
         foreach bterm [$net getBTerms] {
-          lappend points [pin_centre [$bterm getBBox]]
+          if {$output == ([$bterm getIoType] eq "OUTPUT")} {
+            lappend points [pin_centre [$bterm getBBox]]
+          }
         }
       }
       if {[llength $points] == 0} {
