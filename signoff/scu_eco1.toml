@@ -88,16 +88,20 @@ committed = "views-1.1/scu_scan_chains.csv"
 built = "build/eco/flow/views/scu_scan_chains.csv"
 
 # targets of the change, from the logic patch before its layout was built:
-# 75 cells copied and 78 gates left driving nothing, which changes the pins
-# of 284 nets. The allowance of 10 cells and 16 nets is for hold buffers on
-# the changed paths. No cell of the start may move.
+# 12 cells added (at six of the eight rectification points one gate joins
+# the old net with existing nets; the commit strobe's new cone is one copied
+# cell and the address check's five) and 8 gates left driving nothing; the pins of 33 nets change, 12
+# nets are new and 8 go, 53 nets in all, counted as sign-off counts the
+# rerouted nets. The allowance of 8 cells is for the design-rule and hold
+# repair of the changed paths, with 2 nets each, and 11 nets for neighbours
+# that the router may move. No cell of the start may move.
 [[goal]]
 figure = "cells_added"
-max = 85
+max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 78
+max = 8
 
 [[goal]]
 figure = "cells_moved"
@@ -105,4 +109,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 80
