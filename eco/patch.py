@@ -716,6 +716,18 @@ def main():
     nets_changed = sorted(n for n in set(pins_before) & set(pins_after) if pins_before[n] != pins_after[n])
 
     os.makedirs(arguments.out, exist_ok=True)
+
+    # The simulation above compares functions on random states only, and a
+    # gate chosen from existing nets may match a function there and not in
+    # every state, so every endpoint that a new cell reaches is proved equal
+    # to the resynthesized netlist's by a SAT miter of the two cones.
+    _fanout_cache.clear()
+    reached = set()
+    for net in new_nets:
+        reached |= reached_endpoints(routed, [net] + sorted(fanout_nets(routed, net)))
+    reached = sorted(p for p in reached if p in new_points)
+    prove_cones(routed, new, library, held, reached, new_points, arguments.out)
+
     with open(os.path.join(arguments.out, "patch.tcl"), "w") as handle:
         handle.write("# written by eco/patch.py\n")
         handle.write("set eco_new_nets {%s}\n" % " ".join(tcl_word(n) for n in new_nets))
@@ -891,6 +903,100 @@ def find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_poin
         substitutions.append((net, new_net))
         print("patch: %s takes the function of %s, %d endpoints right" % (net, new_net, len(gain)))
     return substitutions
+
+
+def cone_nets(netlist, nets, leaf_keys=None):
+    """Nets of the combinational cones of nets, each after the nets that it reads."""
+    order = []
+    seen = set()
+    for start in nets:
+        stack = [(start, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if expanded:
+                order.append(net)
+                continue
+            if net in seen:
+                continue
+            seen.add(net)
+            key = leaf_key(netlist, net)
+            if key is not None:
+                if leaf_keys is not None:
+                    leaf_keys.add(key)
+                continue
+            stack.append((net, True))
+            cell, pin = netlist.driver[net]
+            info = netlist.library[netlist.cells[cell]]
+            for input_pin, input_net in netlist.pins[cell].items():
+                if pin_direction(info, input_pin) != "output" and input_net not in seen:
+                    stack.append((input_net, False))
+    return order
+
+
+def write_cones(netlist, library, held, outputs, leaves, module, path):
+    """A Verilog module of the cones that drive outputs, over the leaves."""
+    names = {}
+
+    def name(net):
+        key = leaf_key(netlist, net)
+        if key is not None:
+            if key == "const:0" or key in held:
+                return "1'b0"
+            if key == "const:1":
+                return "1'b1"
+            return "l_%d" % leaves[key]
+        return names.setdefault(net, "n_%d" % len(names))
+
+    lines = ["module %s (%s);" % (module, ", ".join(["l_%d" % i for i in range(len(leaves))] +
+                                                    ["o_%d" % i for i in range(len(outputs))]))]
+    lines += ["  input l_%d;" % i for i in range(len(leaves))]
+    lines += ["  output o_%d;" % i for i in range(len(outputs))]
+    for net in cone_nets(netlist, [net for _, net in outputs]):
+        cell, pin = netlist.driver[net]
+        master = netlist.cells[cell]
+        function = library[master]["pins"][pin][1]
+        connections = netlist.pins[cell]
+        code = compile_function(function)
+        code = re.sub(r"p\['(\w+)'\]", lambda m: name(connections[m.group(1)]), code)
+        code = code.replace("ZERO", "1'b0").replace("ONE", "1'b1")
+        lines.append("  wire %s = %s;" % (name(net), code))
+    for index, (_, net) in enumerate(outputs):
+        lines.append("  assign o_%d = %s;" % (index, name(net)))
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def prove_cones(routed, new, library, held, points, new_points, out):
+    leaves = set()
+    cone_nets(routed, [endpoint_net(routed, p) for p in points], leaves)
+    cone_nets(new, [new_points[p] for p in points], leaves)
+    leaves = sorted(key for key in leaves if not key.startswith("const:") and key not in held)
+    leaves = {key: index for index, key in enumerate(leaves)}
+    folder = os.path.join(out, "proof")
+    os.makedirs(folder, exist_ok=True)
+    write_cones(new, library, held, [(p, new_points[p]) for p in points], leaves, "resynthesized",
+                os.path.join(folder, "resynthesized.v"))
+    write_cones(routed, library, held, [(p, endpoint_net(routed, p)) for p in points], leaves, "patched",
+                os.path.join(folder, "patched.v"))
+    with open(os.path.join(folder, "points.txt"), "w") as handle:
+        for index, point in enumerate(points):
+            handle.write("o_%d %s\n" % (index, point))
+    with open(os.path.join(folder, "prove.ys"), "w") as handle:
+        handle.write("read_verilog resynthesized.v patched.v\n"
+                     "miter -equiv -flatten -make_outputs resynthesized patched miter\n"
+                     "hierarchy -top miter\n"
+                     "sat -verify -prove trigger 0 -show-ports miter\n")
+    import subprocess
+    result = subprocess.run(["yosys", "-q", "-l", "prove.log", "prove.ys"], cwd=folder,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=1800)
+    with open(os.path.join(folder, "prove.log")) as handle:
+        log = handle.read()
+    if result.returncode != 0 or "SUCCESS!" not in log:
+        sys.exit("patch: the patched cones of %d endpoints are not proved equal to the resynthesized ones (%s)"
+                 % (len(points), os.path.join(folder, "prove.log")))
+    print("patch: %d endpoints that the new cells reach proved equal to the resynthesized netlist's, over %d leaves"
+          % (len(points), len(leaves)))
 
 
 def read_places(path):
