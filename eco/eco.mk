@@ -52,8 +52,19 @@ $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sum
 	  --liberty $(ECO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
 	@tail -1 $(@D)/patch.log
 
-.PHONY: eco-patch
+.PHONY: eco-patch eco-proof-negative
 eco-patch: $(ECO_DIR)/patch/patch.tcl
+
+# the patch's proof must fail on a bad cone: the last OR of the patched cones
+# is made an AND in a copy, and the same proof is run on it
+eco-proof-negative: $(ECO_DIR)/patch/patch.tcl
+	@rm -rf $(ECO_DIR)/patch/proof-negative && cp -r $(ECO_DIR)/patch/proof $(ECO_DIR)/patch/proof-negative
+	@cd $(ECO_DIR)/patch/proof-negative && line=$$(grep -n ' = .*|' patched.v | tail -1 | cut -d: -f1) \
+	  && test -n "$$line" && sed -i "$${line}s/|/\&/" patched.v \
+	  && if yosys -q -l prove.log prove.ys > /dev/null 2>&1; then \
+	    echo "eco: the proof passed a cone with a gate changed, line $$line of patched.v"; exit 1; \
+	  else grep -q "model found: FAIL" prove.log || { echo "eco: the proof of the bad cone ended without a model"; exit 1; }; \
+	    echo "eco: the proof fails on a cone with a gate changed (line $$line of patched.v), as it must"; fi
 
 include eco/layout.mk
 
@@ -63,7 +74,7 @@ include eco/layout.mk
 .PHONY: eco-build eco-frozen eco-checks
 ECO_FROZEN = signoff/scu_eco1_frozen.toml
 
-eco-build: eco-patch eco-layout eco-gds eco-image eco-views eco-frozen
+eco-build: eco-patch eco-proof-negative eco-layout eco-gds eco-image eco-views eco-frozen
 
 eco-frozen: $(ECO_FLOW_DIR)/final.odb eco/frozen.py
 	@python3 eco/frozen.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/removed_cells.txt $(ECO_DIR)/frozen.toml
