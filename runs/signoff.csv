@@ -16,16 +16,16 @@ scu,timed_endpoints,100266
 scu,wire_length_um,562287
 scu-eco1,bench_label_latency_rows,64.06
 scu-eco1,bench_pairs_per_cycle,3.9996
-scu-eco1,cell_area_um2,13715.4
+scu-eco1,cell_area_um2,13715.6
 scu-eco1,core_area_um2,80939.3
 scu-eco1,die_area_um2,83437.3
 scu-eco1,excepted_endpoints,2468
 scu-eco1,exceptions,13
-scu-eco1,hold_slack_ns,0.014418
+scu-eco1,hold_slack_ns,0.013119
 scu-eco1,max_delays_ns,0.941
 scu-eco1,period_ns,0.941
-scu-eco1,power_mw,161.38
-scu-eco1,setup_slack_ns,0.070916
+scu-eco1,power_mw,161.378
+scu-eco1,setup_slack_ns,0.070915
 scu-eco1,synth_cells,71424
 scu-eco1,timed_endpoints,100266
-scu-eco1,wire_length_um,564298
+scu-eco1,wire_length_um,562881
