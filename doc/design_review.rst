@@ -157,8 +157,8 @@ configuration.
    * - E6
      - Copying the whole fan-in cones of the changed endpoints (the COMMIT strobe reaches 74 committed-set flip-flops, and the read mux of each data bit has up to 23 inputs) gives several hundred cells, beyond the plan's 30 to 60 and the fill window that it implies.
      - moderate
-     - The patch replaces the few nets (write strobe, commit strobe, address check, five read-data nets) whose new function puts every changed endpoint right, and copies only the part of their new cones that has no existing net of the same function. Design rules and hold are repaired on the new cells alone.
-     - ``eco:`` patch step (cells added and removed against the goals), ``scu-eco1`` ``goals``, ``electrical`` and ``slack``
+     - The patch changes only the few nets (write strobe, commit strobe, address check, five read-data nets) whose new function puts every changed endpoint right. At each it keeps the old logic behind one gate with existing nets wherever that gives the new function, and copies only the part of a new cone that has no existing net of the same function; every endpoint that a new cell reaches is proved equal to the resynthesized netlist's. Design rules and hold are repaired on the new cells alone.
+     - ``eco:`` patch step (12 cells added and 8 removed, the proof, and the proof seen to fail on a changed gate), ``scu-eco1`` ``goals``, ``electrical`` and ``slack``
    * - E7
      - Equivalence of the database with the resynthesized netlist shows only that the copy is faithful, not that the patched RTL is met.
      - moderate

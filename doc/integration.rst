@@ -365,7 +365,7 @@ release 1.0.
 Views. ``make eco-views`` writes the same set of views as ``make views``,
 by the same scripts and corners, into ``build/eco/flow/views/``; the six
 committed ones are in ``views-1.1/``, and ``views/`` stays the set of 1.0.
-Compared with 1.0 (files of commit 33085c3):
+Compared with 1.0 (files of commit 8e0a8f0):
 
 ======================  ===================================================
 view                    1.1 against 1.0
@@ -373,8 +373,8 @@ view                    1.1 against 1.0
 abstract (LEF)          differs in obstruction shapes only: same size,
                         pins, pin shapes and layers
 timing models           differ in their figures: the ``hclk`` minimum period
-                        grew from 892.2 to 923.9 ps at SS (618.5 to 641.0 ps
-                        at TT, 467.8 to 483.6 ps at FF) against its period of
+                        grew from 892.2 to 894.8 ps at SS (618.5 to 618.6 ps
+                        at TT, 467.8 to 468.0 ps at FF) against its period of
                         1,876 ps; the ``clk`` minimum period is 876.3 ps at
                         SS as before
 pin order               equal

@@ -32,6 +32,13 @@ eco-2       b6fdb36     32         eco        +64.7    +41.5 / +14.6        0   
 flow-9      33085c3     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.1.rst
 eco-3       33085c3     32         eco        +64.7    +41.5 / +14.6        0         0      \-           eco-1.1.rst
 sram-3      33085c3     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           eco-1.1.rst
+flow-10     3d53799     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.1.rst
+eco-4       (trial)     32         eco        +36.4    +41.5 / +14.6        0         0      \-           eco-1.1.rst
+eco-5       (trial)     32         eco        +58.4    +41.5 / +14.6        0         0      \-           eco-1.1.rst
+eco-6       9ba027a     32         eco        +64.7    +41.0 / +11.6        0         0      \-           eco-1.1.rst
+flow-11     2aa6c07     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.1.rst
+eco-7       2aa6c07     32         eco        +64.7    +41.0 / +11.6        0         0      \-           eco-1.1.rst
+sram-4      2aa6c07     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           eco-1.1.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -54,6 +61,16 @@ eco-2 DEF byte for byte, and sram-3 gave the figures of sram-2. The two
 sign-off runs of that release and the ``--record`` run of eco-2 are in
 ``eco-1.1.rst``.
 
+Run flow-10 rebuilt the 1.0 layout at commit 3d53799 with the flow-8 DEF,
+byte for byte, as the start of the second patch. Runs eco-4 to eco-6 are
+the three builds of the second patch of release 1.1 (eco-4 and eco-5 from
+scripts between commits d8064c4 and 9ba027a, each described in its record);
+eco-6 is the release 1.1 layout.
+
+Runs flow-11, eco-7 and sram-4 are the release run of 1.1, from a fresh
+clone of commit 2aa6c07: flow-11 rebuilt the flow-8 DEF byte for byte, eco-7
+the eco-6 DEF byte for byte, and sram-4 gave the figures of sram-2. Both
+sign-off runs of that release passed; they are in ``eco-1.1.rst``.
 Records:
 
 * ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the
@@ -69,5 +86,5 @@ Records:
   SRAM role at SS and FF.
 * ``signoff-closure.rst``: the sign-off runs of the SLVT clock tree and the
   release run.
-* ``eco-1.1.rst``: the engineering change of release 1.1, its patch, goals,
-  the two layout builds and their partial sign-off runs.
+* ``eco-1.1.rst``: the engineering change of release 1.1: its two patches,
+  their goals, layout builds and sign-off runs, and the release run.

@@ -14,26 +14,28 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-**Release 1.1 is not signed off.** It adds the read-only ID register at
-0x020 (`doc/interface.rst`) as an engineering change on the routed 1.0
-database: patches in `eco/` applied to copies of `rtl/` and `tb/`, a logic
-patch of 75 cells, the layout change `make eco-build`, the sign-off
-configuration `signoff/scu_eco1.toml`, views in `views-1.1/` and the picture
-`doc/layout-1.1.png` (commit `b6fdb36`, `runs/eco-1.1.rst`). The release run
-of commit `33085c3` (a fresh clone, an empty `build/` and `HOME`,
-`make signoff SIGNOFF_ARGS=--release`, 6,816 s) rebuilt 1.0 byte for byte
-and gave **SIGNOFF PASS** for `scu`, and for `scu-eco1` **SIGNOFF FAIL**:
-28 checks passed (frozen, DRC, LVS, equivalence, timing, electrical, power,
-IR, bench, gate-level simulation, coverage, mutants among them), the goal on
-rerouted nets failed (386 against 300, the one row of `signoff/pending`: the
-goal left out the new and removed nets that sign-off counts, so no layout of
-this patch can meet it), and `record` failed for want of a recorded row.
-A later `--record` run of the same layout wrote that row
-(`runs/signoff.csv`) and ended SIGNOFF OPEN, with the goal the one open
-item, and a run of `signoff/scu_eco1.toml --release` alone at commit
-`d91f096` then failed on that goal only (30 passed). Every own check passed on both
-layouts, and the long regression on the patched RTL passed. 1.1 timing
-equals 1.0's within 0.6 ps (`runs/eco-1.1.rst`, release run).
+**Release 1.1 is commit `2aa6c07`, signed off.** It adds the read-only ID
+register at 0x020 (`doc/interface.rst`) as an engineering change on the
+routed 1.0 database: patches in `eco/` applied to copies of `rtl/` and
+`tb/`, a logic patch of 12 cells that keeps the old logic at eight nets
+behind one gate each where existing nets allow it and removes 8 gates, the
+layout change `make eco-build`, the sign-off configuration
+`signoff/scu_eco1.toml` with its goals, views in `views-1.1/` and the
+picture `doc/layout-1.1.png` (`runs/eco-1.1.rst`). From a fresh clone of
+`2aa6c07` with an empty `build/` and `HOME`, `make signoff
+SIGNOFF_ARGS=--release` ran for 5,810 s and ended with `make signoff: PASS`:
+it rebuilt 1.0 byte for byte and gave **SIGNOFF PASS** for `scu` (30
+passed) and **SIGNOFF PASS** for `scu-eco1` (31 passed: frozen, goals, DRC,
+LVS, equivalence, timing, electrical, power, IR, bench, gate-level
+simulation, coverage, mutants and record among them), and every own check
+passed on both layouts, as did the SRAM path table and the long regression
+on the patched RTL. Sign-off counted 14 cells added, 8 removed, none moved
+or resized and 56 nets rerouted, against goals of 20, 8, 0 and 80 set from
+the patch before its layout was built. 1.1 setup slack equals 1.0's within
+0.1 ps; its hold slack at FF is 13.1 ps against 14.4 ps, on the patched
+`ahb_hready` path (`runs/eco-1.1.rst`, release run). The first patch of the
+change (75 cells copied, 78 removed) missed its goal on rerouted nets and
+is recorded there as well.
 
 ![layout of release 1.1, patch cells marked](doc/layout-1.1.png)
 
@@ -88,19 +90,21 @@ scan, clock tree and routing, the hand-off views (`make views`, listed in
 `doc/integration.rst`), and the integration notes. The release run ended with
 **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults had
 nothing to judge), and every own check passes on that layout. Release 1.1
-(the ID register as an engineering change) is open: its release run at
-commit `33085c3` passed every check but the goal on rerouted nets (386
-against 300, the one row of `signoff/pending`) and the record, which a later
-`--record` run wrote, and every own check on its layout. The target figures below
+(the ID register as an engineering change) is signed off: its release run at
+commit `2aa6c07` gave SIGNOFF PASS for both configurations, and every own
+check passed on both layouts. The target figures below
 the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
-* Release 1.1 misses its goal on rerouted nets (386 against 300,
-  `signoff/pending`), so it is not signed off.
-* The project's own equivalence job on the routed 1.1 netlist against the
-  patched RTL ended undecided in three tries (`runs/eco-1.1.rst`); sign-off's
-  `equiv` and `rtl` pass on it.
+* The project's own equivalence job, as set up, decides neither release's
+  routed netlist: on the routed 1.1 netlist against the patched RTL it ended
+  undecided in four tries, and on the routed 1.0 netlist in one
+  (`runs/eco-1.1.rst`). CI proves the placed 1.0 netlist and the
+  resynthesized 1.1 netlist, the logic patch proves every endpoint that a
+  new cell reaches, and sign-off's `equiv` and `rtl` pass on both layouts.
+* The 1.1 change takes 1.3 ps of hold slack at FF (13.1 against 14.4 ps) on
+  the path from `ahb_hready` into the replaced address check.
 * The patched bench's `edge_weights` run covers edge weights of 64 to 255 but
   does not kill survivor 29, which needs edge strengths that the scene has
   only beside the box interior.
@@ -142,7 +146,8 @@ patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
 RTL's synthesized netlist with that RTL. `make signoff` rebuilds release 1.0
 from a clean checkout to GDS, the layout picture and the hand-off views,
 builds the 1.1 change on that database (`make eco-build`: patched sources,
-synthesis, logic patch, layout change, GDS, picture and views), runs the
+synthesis, logic patch with its proof, layout change, GDS, picture and
+views), runs the
 whole sign-off of both configurations side by side (options in
 `SIGNOFF_ARGS` for both, such as `--release`, and in `ECO_SIGNOFF_ARGS` for
 the change alone), then the project's own checks on both final layouts
