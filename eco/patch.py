@@ -612,8 +612,8 @@ def main():
                                   "gate of %s, %s and %s" % (point_net, first, second))
                 print("patch: %s gets %s of itself, %s and %s, 1 cell" % (point_net, cell_master, first, second))
             else:
-                helper = add_cell(pair_master, [("A", first), ("B", second)], "gate of %s and %s" % (first, second))
-                output = add_cell(master, [("A", point_net), ("B", helper)], "gate of %s and %s" % (point_net, helper))
+                pair_net = add_cell(pair_master, [("A", first), ("B", second)], "gate of %s and %s" % (first, second))
+                output = add_cell(master, [("A", point_net), ("B", pair_net)], "gate of %s and %s" % (point_net, pair_net))
                 print("patch: %s gets %s of itself and %s of %s and %s, 2 cells" % (point_net, master, pair_master, first, second))
             return output
         return score[0], apply
