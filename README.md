@@ -35,7 +35,8 @@ the patch before its layout was built. 1.1 setup slack equals 1.0's within
 0.1 ps; its hold slack at FF is 13.1 ps against 14.4 ps, on the patched
 `ahb_hready` path (`runs/eco-1.1.rst`, release run). The first patch of the
 change (75 cells copied, 78 removed) missed its goal on rerouted nets and
-is recorded there as well.
+is recorded there as well. Later commits change documents and records, and
+one local name in `eco/patch.py`, whose patch is byte for byte the same.
 
 ![layout of release 1.1, patch cells marked](doc/layout-1.1.png)
 
