@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
-source $flow_root/settings/route.tcl
+source_settings route
 
 set start_db $::env(ECO_START)
 set ::clock_tree_built 1

@@ -1,6 +1,20 @@
 set flow_root [file dirname [file normalize [info script]]]
 source $flow_root/settings/platform.tcl
 
+# Settings by stage. Those of the release are in flow/settings; a derivative
+# names a folder of its own in FLOW_SETTINGS, whose file of the same name is
+# read after the release's and sets only what differs.
+proc source_settings {name} {
+  global flow_root
+  uplevel #0 [list source $flow_root/settings/$name.tcl]
+  if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    set own [file join $::env(FLOW_SETTINGS) $name.tcl]
+    if {[file exists $own]} {
+      uplevel #0 [list source $own]
+    }
+  }
+}
+
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "build/synth/scu.sdc"}]
 set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/scu_shift.sdc"}]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/cts.tcl
+source_settings cts
 
 read_stage place $corners
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/floorplan.tcl
-source $flow_root/settings/scan.tcl
+source_settings floorplan
+source_settings scan
 
 load_libraries slow
 read_verilog $::env(FLOW_NETLIST)
@@ -25,8 +25,7 @@ set core_top [expr {[$core yMax] / 1000.0}]
 puts "floorplan: die $die_width x $die_height um, core $core_left $core_bottom $core_right $core_top"
 
 # tsv keep-out
-set keepout_x [expr {$die_width / 3.0}]
-set keepout_y [expr {$die_height / 2.0}]
+lassign $keepout_centre keepout_x keepout_y
 set half [expr {$keepout_size / 2.0}]
 set keepout_box [list [um [expr {$keepout_x - $half}]] [um [expr {$keepout_y - $half}]] \
   [um [expr {$keepout_x + $half}]] [um [expr {$keepout_y + $half}]]]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/floorplan.tcl
+source_settings floorplan
 
 read_db $flow_dir/final.odb
 set block [ord::get_db_block]

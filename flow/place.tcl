@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/place.tcl
+source_settings place
 
 read_stage scan slow
 

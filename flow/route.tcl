@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/route.tcl
+source_settings route
 
 set ::clock_tree_built 1
 read_stage grt $corners

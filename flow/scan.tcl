@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/settings/scan.tcl
+source_settings scan
 
 read_stage floorplan slow
 set block [ord::get_db_block]

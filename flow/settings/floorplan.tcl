@@ -5,7 +5,9 @@ set core_margin 2.16
 set target_utilization 0.53
 set target_aspect 1.3
 
-# tsv keep-out
+# tsv keep-out, centred one third of the die width from the west edge and at
+# mid-height; a derivative with another outline sets its own centre
+set keepout_centre [list [expr {$die_width / 3.0}] [expr {$die_height / 2.0}]]
 set keepout_size 36.0
 set keepout_halo 4.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
