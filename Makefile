@@ -11,6 +11,7 @@ all: ci
 -include scripts/checks.mk
 -include tests/long.mk
 -include eco/eco.mk
+-include flow/compact.mk
 
 # expected results from the reference model
 cases:

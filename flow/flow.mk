@@ -3,12 +3,18 @@ FLOW_NETLIST ?= build/synth/scu.v
 FLOW_SDC ?= build/synth/scu.sdc
 FLOW_SHIFT_SDC ?= constraints/scu_shift.sdc
 FLOW_THREADS ?= 8
+LAYOUT_IMAGE ?= doc/layout.png
+# a derivative's own settings, read after those of flow/settings
+FLOW_SETTINGS ?=
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
+
+# the settings files of a stage: the release's and the derivative's own
+settings = flow/settings/$(1).tcl $(if $(FLOW_SETTINGS),$(wildcard $(FLOW_SETTINGS)/$(1).tcl))
 
 include tools/pnr.mk
 include flow/sram_paths.mk
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
 .PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan views FORCE
@@ -34,14 +40,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	@grep -h "^$(1):" $(FLOW_DIR)/$(1).log || true
 endef
 
-$(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/settings/floorplan.tcl flow/settings/scan.tcl))
-$(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb flow/settings/scan.tcl))
-$(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb flow/settings/place.tcl))
-$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb flow/settings/cts.tcl))
-$(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb flow/settings/route.tcl))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb flow/settings/route.tcl))
-$(eval $(call flow_stage,eco,$(FLOW_DIR)/route.odb flow/settings/route.tcl))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/settings/route.tcl))
+$(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) $(call settings,floorplan) $(call settings,scan)))
+$(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb $(call settings,scan)))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb $(call settings,place)))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb $(call settings,cts)))
+$(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb $(call settings,route)))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb $(call settings,route)))
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/route.odb $(call settings,route)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb $(call settings,route)))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan-chains: $(FLOW_DIR)/scan.odb
@@ -52,7 +58,7 @@ route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/scu.gds
-layout-image: doc/layout.png
+layout-image: $(LAYOUT_IMAGE)
 
 # GDS from the final DEF and the cell library's layout
 $(FLOW_DIR)/scu.gds: $(FLOW_DIR)/final.odb flow/gds.py
@@ -60,7 +66,7 @@ $(FLOW_DIR)/scu.gds: $(FLOW_DIR)/final.odb flow/gds.py
 
 # picture of the final layout, drawn large and scaled down, without the
 # PNG's date chunks, so that the same layout gives the same file
-doc/layout.png: $(FLOW_DIR)/final.odb flow/image.tcl
+$(LAYOUT_IMAGE): $(FLOW_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(abspath $(FLOW_DIR))/layout.png \
 	  IMAGE_WIDTH=2400 openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 640x -colors 48 -define png:exclude-chunks=date,time $@
@@ -97,10 +103,22 @@ flow-report-%: $(FLOW_DIR)/reports/%.summary.rpt ;
 
 # the placed design against the floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/place.def
+CHECK_KEEPOUT ?=
 
 check-floorplan: $(if $(filter $(FLOW_DIR)/place.def,$(CHECK_DEF)),$(FLOW_DIR)/place.odb)
-	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan.log; exit $$status
+	CHECK_DEF=$(CHECK_DEF) FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_KEEPOUT="$(CHECK_KEEPOUT)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_floorplan$(CHECK_LOG_SUFFIX).log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan$(CHECK_LOG_SUFFIX).log; exit $$status
+
+# the same check on the derivative's layout with the keep-out of release
+# 1.0, which must fail
+.PHONY: check-floorplan-negative
+check-floorplan-negative:
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_KEEPOUT="109.584 126.9" CHECK_LOG_SUFFIX=-negative > /dev/null 2>&1; then \
+	  echo "check-floorplan passed with the keep-out of release 1.0 at (109.584, 126.9) um"; exit 1; fi
+	@grep "^FAIL  keep-out" $(FLOW_DIR)/check_floorplan-negative.log
+	@echo "check-floorplan fails with the keep-out of release 1.0, as it must"
 
 # hand-off views
 # The timing models are written from the functional constraints without the
