@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
-source $flow_root/settings/floorplan.tcl
-source $flow_root/settings/scan.tcl
+source_settings floorplan
+source_settings scan
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -37,8 +37,10 @@ set core [$block getCoreArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 set aspect [expr {$width / $height}]
+check outline [expr {abs($width - $die_width) < 0.0005 && abs($height - $die_height) < 0.0005}] \
+  [format "die %.3f x %.3f um (%.0f um2) against %.3f x %.3f um in the settings" $width $height [expr {$width * $height}] $die_width $die_height]
 check aspect [expr {abs($aspect - $target_aspect) <= 0.05 && $width > $height}] \
-  [format "%.3f x %.3f um, %.3f to 1" $width $height $aspect]
+  [format "%.3f to 1" $aspect]
 set grid [$tech getManufacturingGrid]
 check "die grid" [expr {[$die xMin] % $grid == 0 && [$die yMin] % $grid == 0 && [$die dx] % $grid == 0 && [$die dy] % $grid == 0}] \
   "die on the ${grid} nm manufacturing grid"
@@ -63,12 +65,21 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$used / $core_area}]
-check utilization [expr {abs($utilization - $target_utilization) <= 0.03}] \
-  [format "%.1f%% against %.0f%% at the start" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set floor [expr {[info exists utilization_floor] ? $utilization_floor : 0.0}]
+check utilization [expr {abs($utilization - $target_utilization) <= 0.03 && $utilization >= $floor}] \
+  [format "%.1f%% against %.0f%% at the start%s" [expr {100 * $utilization}] [expr {100 * $target_utilization}] \
+    [expr {$floor > 0 ? [format ", at least %.0f%%" [expr {100 * $floor}]] : ""}]]
 
-# keep-out
-set centre_x [expr {[$die dx] / 3.0}]
-set centre_y [expr {[$die dy] / 2.0}]
+# keep-out, where the settings put it; CHECK_KEEPOUT names another centre
+lassign $keepout_centre settings_x settings_y
+check "keep-out rule" [expr {abs($settings_x - $die_width / 3.0) < 0.0005 && abs($settings_y - $die_height / 2.0) < 0.0005}] \
+  [format "centre (%.3f, %.3f) um in the settings, one third of the die width and half its height" $settings_x $settings_y]
+if {[info exists ::env(CHECK_KEEPOUT)] && $::env(CHECK_KEEPOUT) ne ""} {
+  lassign $::env(CHECK_KEEPOUT) settings_x settings_y
+  puts [format "note  keep-out: checked at (%.3f, %.3f) um as CHECK_KEEPOUT asks" $settings_x $settings_y]
+}
+set centre_x [expr {round($settings_x * $dbu)}]
+set centre_y [expr {round($settings_y * $dbu)}]
 set size [expr {$keepout_size * $dbu}]
 set halo [expr {$keepout_halo * $dbu}]
 proc centred {box x y width} {
