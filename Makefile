@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/scu.toml
 
-.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence bench cases signoff signoff-run checks views clean
+.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence ci-compact-flow ci-compact-early ci-compact-floorplan bench cases signoff signoff-run checks views clean
 
 all: ci
 
@@ -27,7 +27,8 @@ bench:
 # may run side by side (make -j), so each sign-off run has its own folder.
 ECO_CONFIG := signoff/scu_eco1.toml
 
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence \
+  ci-compact-flow ci-compact-early ci-compact-floorplan
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu
@@ -40,6 +41,20 @@ ci-eco-equivalence: eco-synth
 
 ci-flow: synth place
 
+# release 1.1c: the compact derivative through placement, its early sign-off
+# and its floorplan check, once more with the keep-out of 1.0, which must fail
+COMPACT_CONFIG := signoff/scu_compact.toml
+
+ci-compact-flow: eco-synth
+	$(MAKE) compact-place
+
+ci-compact-early: ci-compact-flow
+	signoff run $(COMPACT_CONFIG) --early build/compact/flow/place.def --out build/signoff/ci-scu-compact-early
+
+ci-compact-floorplan: ci-compact-flow
+	$(MAKE) compact-check-floorplan CHECK_DEF=build/compact/flow/place.def
+	$(MAKE) compact-check-floorplan-negative CHECK_DEF=build/compact/flow/place.def
+
 ci-equivalence: ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
 
@@ -50,27 +65,37 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
 
 # the whole block from a clean checkout to GDS, the layout picture and the
-# hand-off views, then release 1.1 as an engineering change on that layout,
-# then the sign-off of both (side by side, in folders of their own), the own
-# checks on both final layouts, the SRAM path table and the long regression
-# on the patched rtl. Every step runs even when one before it failed, and the
-# target fails at the end if any did.
-# SIGNOFF_ARGS passes options to both sign-off runs, for example --release,
+# hand-off views, then release 1.1 as an engineering change on that layout
+# and release 1.1c, the same logic on the compact outline. Both release
+# DEFs are compared with their release builds. The three sign-off runs go
+# two side by side, the third once one of them has ended, each in its own
+# folder. Then the own checks on the three final layouts, their SRAM path
+# tables and the long regression on the patched rtl. Every step runs even
+# when one before it failed, and the target fails at the end if any did.
+# SIGNOFF_ARGS passes options to every sign-off run, for example --release,
 # and ECO_SIGNOFF_ARGS to that of release 1.1 alone, for example --record.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= -j 7
 
-signoff: synth final gds layout-image views eco-build
+signoff: synth final gds layout-image views eco-build compact-build
 	@status=0; \
-	echo "sign-off of $(CONFIG) and $(ECO_CONFIG), logs in $(BUILD)/signoff-scu.log and $(BUILD)/signoff-scu-eco1.log"; \
+	$(MAKE) --no-print-directory check-release-defs || status=1; \
+	$(MAKE) --no-print-directory check-release-defs-negative || status=1; \
+	echo "sign-off of $(CONFIG), $(ECO_CONFIG) and $(COMPACT_CONFIG), logs in $(BUILD)/signoff-*.log"; \
 	signoff run $(CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-scu.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff-scu-eco1.log 2>&1 & change=$$!; \
-	wait $$base || status=1; wait $$change || status=1; \
-	cat $(BUILD)/signoff-scu.log $(BUILD)/signoff-scu-eco1.log; \
+	wait -n -p first $$base $$change || status=1; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-scu-compact.log 2>&1 & compact=$$!; \
+	if [ "$$first" = "$$base" ]; then wait $$change || status=1; else wait $$base || status=1; fi; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/signoff-scu.log $(BUILD)/signoff-scu-eco1.log $(BUILD)/signoff-scu-compact.log; \
 	$(MAKE) -k checks CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k compact-checks || status=1; \
 	$(MAKE) sram-paths || status=1; \
+	$(MAKE) eco-sram-paths || status=1; \
+	$(MAKE) compact-sram-paths || status=1; \
 	$(MAKE) long LONG_DIR=$(BUILD)/long-eco1 LONG_RTL="$(ECO_RTL_FILES)" LONG_CASES=$(ECO_DIR)/tests/cases \
 	  LONG_BENCH="$(addprefix $(ECO_DIR)/,$(LONG_BENCH))" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \

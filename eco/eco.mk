@@ -90,3 +90,9 @@ eco-checks:
 	  CHECK_DEF=$(ECO_FLOW_DIR)/final.def SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 	  XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO_FLOW_DIR)/final.v TARGETS_REPORTS=$(ECO_FLOW_DIR)/reports \
 	  SIGNOFF_SPEF=build/signoff/scu-eco1/parasitics/SS.spef
+
+# the SRAM path table of the change's layout, on sign-off's extraction of it
+.PHONY: eco-sram-paths
+eco-sram-paths:
+	@$(MAKE) --no-print-directory sram-paths FLOW_DIR=$(ECO_FLOW_DIR) SRAM_PATHS_DIR=$(BUILD)/sram-paths-eco1 \
+	  SRAM_PATHS_SPEF=$(BUILD)/signoff/scu-eco1/parasitics/SS.spef

@@ -125,6 +125,7 @@ check-floorplan-negative:
 # driving cells, which would otherwise count into every arc.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow typical fast
+VIEWS_COMMIT_DIR ?= views
 VIEWS_COMMITTED = scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu_pins.csv scu_scan_chains.csv
 
 views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl flow/handoff.tcl
@@ -148,4 +149,4 @@ views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl flow/handoff.tcl
 # the committed copies of the views that integration reads
 .PHONY: update-views
 update-views:
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
