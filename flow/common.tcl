@@ -99,6 +99,11 @@ proc repair_shift_hold {margin} {
   global shift_sdc
   unset_case_analysis [get_ports scan_en]
   reread_sdc $shift_sdc
+  # With scan_en held in the functional mode its nets have no slew, so a
+  # derivative may repair the design rules once more with it free.
+  if {[info exists ::shift_design_repair] && $::shift_design_repair} {
+    repair_design
+  }
   repair_timing -hold -hold_margin $margin
   reread_sdc
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
@@ -184,6 +189,77 @@ proc drive_groups {groups master_name prefix} {
 }
 
 # clock port of a clock pin, traced back through buffers and gates
+# scan enable tree
+# The scan flops' SE pins leave the port's net for a tree of their own: each
+# group of pins gets a buffer at its centre, and the buffers are grouped the
+# same way until one root can drive them. Every group stays within a span,
+# because repair leaves the tree alone and its long branches broke the slew
+# limit, and the root by the port drives only a few buffers.
+proc build_scan_enable_tree {flops {stage scan}} {
+  global scan_enable_fanout scan_enable_span scan_enable_root_fanout scan_enable_buffers
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set items {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$flop findITerm SE]]
+  }
+  set level 0
+  while {[llength $items] > $scan_enable_root_fanout || $level == 0} {
+    set groups [split_by_location $items $scan_enable_fanout $scan_enable_span]
+    set items [drive_groups $groups [lindex $scan_enable_buffers $level] scan_enable_$level]
+    puts "$stage: scan enable level $level has [llength $groups] buffers"
+    incr level
+  }
+  # the root stands by the port, so the port's own net stays short
+  set root [odb::dbInst_create $block [$db findMaster [lindex $scan_enable_buffers end]] scan_enable_root]
+  set root_net [odb::dbNet_create $block scan_enable_root_net]
+  [$root findITerm Y] connect $root_net
+  foreach item $items {
+    [lindex $item 2] connect $root_net
+  }
+  [$root findITerm A] connect $scan_enable_net
+  set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + [um 2.0]}]
+  $root setPlacementStatus PLACED
+  # kept as built, since repair would merge the tree into the functional loads
+  set_dont_touch [get_cells scan_enable_*]
+}
+
+# The tree is grouped by where the first placement put the flops. Where the
+# timing-driven placement moves them far from it, the tree is taken down and
+# grouped again from their new places.
+proc regroup_scan_enable_tree {stage} {
+  set block [ord::get_db_block]
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set tree {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+      lappend tree $inst
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  unset_dont_touch [get_cells scan_enable_*]
+  foreach flop $flops {
+    set iterm [$flop findITerm SE]
+    $iterm disconnect
+    $iterm connect $scan_enable_net
+  }
+  set nets {}
+  foreach inst $tree {
+    lappend nets [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  puts "$stage: [llength $tree] scan enable buffers taken down"
+  build_scan_enable_tree $flops $stage
+}
+
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {

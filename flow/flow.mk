@@ -42,7 +42,7 @@ endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) $(call settings,floorplan) $(call settings,scan)))
 $(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb $(call settings,scan)))
-$(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb $(call settings,place)))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb $(call settings,place) $(call settings,scan)))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb $(call settings,cts)))
 $(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb $(call settings,route)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb $(call settings,route)))

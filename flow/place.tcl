@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source_settings place
+source_settings scan
 
 read_stage scan slow
 
 global_placement -timing_driven -density $place_density
+if {$scan_enable_regroup} {
+  regroup_scan_enable_tree place
+}
 estimate_parasitics -placement
 
 # every switching port meets a buffer of its own

@@ -194,36 +194,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan enable tree
-# The scan flops' SE pins leave the port's net for a tree of their own: each
-# group of pins gets a buffer at its centre, and the buffers are grouped the
-# same way until one root can drive them. Every group stays within a span,
-# because repair leaves the tree alone and its long branches broke the slew
-# limit, and the root by the port drives only a few buffers.
-set items {}
-foreach flop $scan_flops {
-  lassign [centre $flop] x y
-  lappend items [list $x $y [$flop findITerm SE]]
-}
-set level 0
-while {[llength $items] > $scan_enable_root_fanout || $level == 0} {
-  set groups [split_by_location $items $scan_enable_fanout $scan_enable_span]
-  set items [drive_groups $groups [lindex $scan_enable_buffers $level] scan_enable_$level]
-  puts "scan: scan enable level $level has [llength $groups] buffers"
-  incr level
-}
-# the root stands by the port, so the port's own net stays short
-set root [odb::dbInst_create $block [$db findMaster [lindex $scan_enable_buffers end]] scan_enable_root]
-set root_net [odb::dbNet_create $block scan_enable_root_net]
-[$root findITerm Y] connect $root_net
-foreach item $items {
-  [lindex $item 2] connect $root_net
-}
-[$root findITerm A] connect $scan_enable_net
-set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + [um 2.0]}]
-$root setPlacementStatus PLACED
-# kept as built, since repair would merge the tree into the functional loads
-set_dont_touch [get_cells scan_enable_*]
+build_scan_enable_tree $scan_flops
 
 write_stage scan
