@@ -1,0 +1,2 @@
+# repair the design rules of the scan enable nets in scan shift too
+set shift_design_repair 1
