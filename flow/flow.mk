@@ -150,3 +150,4 @@ views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scu.gds flow/views.tcl flow/handoff.tcl
 .PHONY: update-views
 update-views:
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
+include flow/ir.mk
