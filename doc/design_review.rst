@@ -179,3 +179,42 @@ configuration.
      - minor
      - None needed: the block is built at 32 positions (see the plan's size section), and the field is the build's parameter.
      - every run (ID compared in all 32 bits with the value of the 32-position build)
+
+Release 1.1c
+------------
+
+The compact derivative changes the outline and the floorplan, so its section
+of the plan was reviewed from the requirements and that section alone. A run
+named ``compact:`` is a target of the derivative's build (``make
+compact-<target>``), and ``scu-compact`` names a check of its own sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The nominal core of 292.592 x 225.071 um with 2.16 um margins gives a die of 68,109 um2, over the goal of 68,100 um2, and rounding the rows up on the grid gives 68,137 um2.
+     - serious
+     - The outline is put on the site and row grid under the goal with the row count that the M4 pin rule allows: 5,440 sites by 828 rows, 65.0% after scan, a die of 298.08 x 227.88 um (67,926 um2). With 836 rows no core under the goal reaches 65%.
+     - ``scu-compact`` ``goals`` (die area at most 68,100 and 83,438 um2), ``compact:check-floorplan`` (outline and utilization of at least 65%)
+   * - C2
+     - With the grid of 1.0 the same power flows through fewer M9 straps while the cells' power density rises by 1.45 to 1.58 times, so VSS can read about 2.5% against the 2% limit, and M7 straps added after placement take tracks from full channels.
+     - serious
+     - The grid is set before placement: M8 and M9 at 19.44 um keep the strap count of 1.0 on each rail, M7 at 17.28 um is 1.5 times as dense, and its tracks are counted in the channel widths. The flow's static IR analysis runs on the placed design before the clock tree.
+     - ``compact:ir-place`` (placed IR figure per rail in the run record), ``scu-compact`` ``ir``
+   * - C3
+     - The project's floorplan check was written for the 1.0 outline, so on the derivative it either fails on 1.0's keep-out centre and utilization or, reading positions from the layout alone, passes whatever outline it is given.
+     - moderate
+     - The check takes the outline, the keep-out centre and the utilization floor from the derivative's settings, and checks the centre against the one-third and mid-height rule. The included 1.0 goal of at most 83,438 um2 holds for the derivative too, so the two locked goals do not conflict.
+     - ``compact:check-floorplan`` on the placed and the final layout, and ``compact:check-floorplan-negative`` (the same check with the keep-out of 1.0 must fail), both in CI
+   * - C4
+     - Of the 112 um of free width, halos and back-to-back gaps take about 32 um and the east edge rule at least 12 um, so at 70% local density the channels leave about 6 um, and the row pieces beside the keep-out still need taps and end caps.
+     - minor
+     - Channel budget stated in the floorplan document. Logic that does not fit spreads into the bands under the label macros and around the keep-out, while the statistics and survivor access logic stays at the macro pins. Three channel budgets were compared at placement and global routing.
+     - ``compact:`` floorplan study (overflow by layer, placed timing, layout picture), ``scu-compact`` ``placement`` (taps, legality)

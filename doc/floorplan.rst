@@ -242,3 +242,108 @@ routes the nets of new and moved cells again. The rows are then filled with fill
 of every threshold flavour, and the GDS is streamed from the final DEF with
 the platform's layer map, each standard cell kept as an instance of the
 library's layout. The fakeram macros have no layout and stay empty cells.
+
+Compact derivative
+------------------
+
+Release 1.1c puts the same logic on a smaller outline. The scripts above
+build it unchanged, and ``flow/settings/compact/floorplan.tcl`` sets only
+what differs: the outline, the keep-out centre, the channel widths and the
+pitches of the upper power grid.
+
+The outline is sized from the floorplan step's own figures for the patched
+netlist, for 65% utilization in place of 53%.
+
+======================================  ============
+item                                    area (um2)
+======================================  ============
+standard cells from synthesis           10,560
+growth from scan (19,244 flip-flops)    1,403
+taps and end caps                       329
+macros                                  30,402
+total                                   42,694
+core at 65%                             65,683
+======================================  ============
+
+A core of 65,683 um2 at 1.3:1 is about 292.2 x 224.8 um. The row count must
+again be 4 more than a multiple of 8 for the macro pins to lie on M4
+tracks, so it is 828 or 836. With 836 rows (225.72 um) the die is 230.04 um
+tall, and a die of at most 68,100 um2 would then hold a core of only 291.7 um
+width, 64.8% utilized. With 828 rows (223.56 um) a core of 5,440 sites
+(293.76 um) holds the cells at 65.0%, and the die, 2.16 um larger on each
+side, is 298.08 x 227.88 um (67,926 um2, 19% below 1.0).
+
+=====================  ==========================  ==========================
+item                   release 1.0 and 1.1         release 1.1c
+=====================  ==========================  ==========================
+die                    328.752 x 253.8 um          298.08 x 227.88 um
+die area               83,437 um2                  67,926 um2
+core                   6,008 sites by 924 rows     5,440 sites by 828 rows
+aspect ratio (die)     1.295                       1.308
+utilization            52.9% after scan            65.0% after scan
+keep-out centre        (109.584, 126.9) um         (99.36, 113.94) um
+=====================  ==========================  ==========================
+
+The keep-out moves with the outline, one third of the new die width from the
+west edge and at mid-height. Its placement blockage spans y = 91.94 to
+135.94 um, which leaves about 2 um between its edge and the halos of the
+statistics macros north and south of it.
+
+The macros keep the order, orientations and mirroring of 1.0, and the
+column of ten macros still takes 181.64 um of the 293.76 um core width. The
+remaining 112 um are shared as below; every channel width is measured from
+macro edge to macro edge, so 4 um of it are halos, and back-to-back macros
+stay 4 um apart.
+
+==========================  ===========  ===========  ==================================
+channel                     1.0 (um)     1.1c (um)    contents
+==========================  ===========  ===========  ==================================
+pixel column (west)         28.8         24.0         lane input, cost and background
+                                                      logic at the height of its pins
+statistics, each of two     16           15           read-modify-write logic of a lane
+labels, each of two         12           8            label write and read logic
+survivors                   24           12           traceback units
+label column (east)         18           14.0         label outputs, and the 14 um edge
+                                                      clearance
+==========================  ===========  ===========  ==================================
+
+The label macros hang from the north edge down to y = 59.1 um, which leaves
+a band about 55 um tall under them for the seam units and the register
+file, and the statistics pairs leave about 55 um between them around the
+keep-out. Logic that does not fit in the narrow channels spreads into these
+two bands, while the statistics and survivor access logic must stay at the
+macro pins, because their 128-bit read-modify-write buses are the densest
+wiring of the block.
+
+The pins keep their edges and order. A lane's pixel and label pins spread
+over 49.9 um of its quarter of the west and east edges (56.4 um in 1.0),
+lane 0 from y = 172.8 to 222.7 um down to lane 3 from 5.2 to 55.1 um. On the
+south edge the west scan chains run from x = 5.2 to 128.0 um, the ``hclk``
+chain's pair, ``scan_en``, the resets and the clocks from 137.1 to 155.1 um,
+the AHB-Lite port from 162.1 to 233.4 um, and the east chains from 239.4 to
+292.9 um.
+
+The power grid keeps its layers and widths. The same power flows through
+a smaller die, so the upper grid is made denser before placement to keep the
+drop of each strap at the figure of 1.0.
+
+==========  ===============  ====================  ==================================
+layer       pitch in 1.0     pitch in 1.1c         straps per rail in 1.1c (1.0)
+==========  ===============  ====================  ==================================
+M5, M6      5.4 um           5.4 um                every 5.4 um, as in 1.0
+M7          25.6 um          17.28 um              17 (12 and 13), 1.5 times as dense
+M8          21.6 um          19.44 um              11 and 12 (11 and 12)
+M9          21.6 um          19.44 um              15 (15)
+==========  ===============  ====================  ==================================
+
+The M7 straps take 6.3% of the M7 tracks in place of 4.3%, about 0.7 um of
+each 11 um statistics channel.
+
+The flow's static IR analysis (``make ir-place``) judges the grid on the
+placed design before the clock tree, at the slow corner, with the SRAMs at
+4 and 6 mW, 20% activity on every other pin and the M9 pins as sources. It
+reads the derivative's grid at 1.48% on VDD and 0.88% on VSS, against
+2.06% and 1.11% for the placed design of 1.0. The placed VDD figure of 1.0
+stands above its routed sign-off figure (1.61%, VSS 1.75%), because the
+placement analysis reads the VDD pins of the south macros higher than
+sign-off's, so the two are compared with each other, not with the limit.

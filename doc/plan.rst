@@ -394,3 +394,44 @@ With the SRAMs' derated clock to output of 240 ps, an SRAM read leaves
 941 - 28 - 240 - 47 (flip-flop setup at SS) = about 625 ps for logic after the
 macro, so every SRAM output is registered before it meets wide logic other
 than one selection.
+
+Release 1.1c: compact derivative
+--------------------------------
+
+A second SoC takes the seam cutter in a smaller slot. Release 1.1c carries
+the logic of release 1.1 unchanged onto a compact outline: the RTL is
+``rtl/`` with ``eco/rtl.patch`` applied and the testbench ``tb/`` with
+``eco/tb.patch`` applied, as the 1.1 build makes them, and the patched RTL is
+synthesized with the settings of release 1.0. That netlist, the one that
+the 1.1 change is judged against, is then taken through the whole flow from
+floorplan to GDS with scan, clock tree, routing, fill and the hand-off views.
+The ID register reads 0x04200101 as in 1.1, because it names the logic
+revision and the logic is the same.
+
+Function, ports, clocks, modes, port budgets, keep-out rule, pin edges,
+layers, threshold mix, clock tree and hold-buffer targets, scan structure and
+IR limit are those of release 1.1, so the budgets above hold as they stand.
+Only the outline, the floorplan and the power grid pitches change, and they
+are derived in the floorplan document. The stage scripts are one set for all
+releases. The derivative differs in its settings (``flow/settings/compact``)
+and its build folder (``build/compact``), and the rebuilt final DEFs of 1.0
+and of the 1.1 change stay byte-identical to their release builds.
+
+==================================  ==========================================================
+item                                target of release 1.1c
+==================================  ==========================================================
+outline                             about 1.3:1, sized for 65% utilization with macros, taps and
+                                    cells after scan counted, on the site and row grid
+die area                            at most 68,100 um2 (and at most 83,438 um2, the limit of 1.0)
+keep-out                            36 x 36 um on M1 to M9 and a 4 um placement halo, centred one
+                                    third of the die width from the west edge and at mid-height
+placed timing before routing        worst setup slack no worse than -47 ps at SS
+every other item                    as release 1.1
+==================================  ==========================================================
+
+The derivative has its own sign-off configuration (``scu-compact``) with the
+block's limits and the die-area goal, and its views are committed in
+``views-1.1c/``. Its risks are routing congestion in the narrower channels
+and around the keep-out, the pixel-to-statistics paths of lanes 0 and 3 that
+set the worst slack of 1.0, and IR drop, because the same power is drawn
+from a smaller area.
