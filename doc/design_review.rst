@@ -184,7 +184,9 @@ Release 1.1c
 ------------
 
 The compact derivative changes the outline and the floorplan, so its section
-of the plan was reviewed from the requirements and that section alone. A run
+of the plan was reviewed from the requirements and that section alone. C1 to
+C4 came from the plan's review, and C5 to C11 from the review of the written
+section. A run
 named ``compact:`` is a target of the derivative's build (``make
 compact-<target>``), and ``scu-compact`` names a check of its own sign-off
 configuration.
@@ -218,3 +220,38 @@ configuration.
      - minor
      - Channel budget stated in the floorplan document. Logic that does not fit spreads into the bands under the label macros and around the keep-out, while the statistics and survivor access logic stays at the macro pins. Three channel budgets were compared at placement and global routing.
      - ``compact:`` floorplan study (overflow by layer, placed timing, layout picture), ``scu-compact`` ``placement`` (taps, legality)
+   * - C5
+     - The section said the derivative's views are committed, while GDS, netlists and SPEF must never be.
+     - minor
+     - The section names the committed views (abstract, timing models, pin and scan chain lists); GDS, netlist and SPEF are rebuilt by ``make compact-views`` and not committed.
+     - ``scu-compact`` ``rebuilt`` (the six committed views against the rebuilt ones)
+   * - C6
+     - The outline of 1.0 is fixed at RTL freeze at 53%, so the derivative's 65% and smaller die seem to break the block's limits.
+     - minor
+     - None needed: the derivative's outline is set by its own locked limits (die area at most 68,100 um2), the block's limits hold no outline but the die-area goal of 83,438 um2, which the derivative meets, and the floorplan check reads the derivative's settings (C3).
+     - ``scu-compact`` ``goals``, ``compact:check-floorplan``
+   * - C7
+     - The section gave about 2 um between the keep-out's placement blockage and the halos of the statistics macros; the gap of 55.56 um between the macros leaves 3.78 um on each side.
+     - minor
+     - Figure corrected, and the blockage's x range stated (77.36 to 121.36 um, inside the statistics group).
+     - ``compact:check-floorplan`` (keep-out empty), ``scu-compact`` ``placement`` (taps, legality)
+   * - C8
+     - Placed IR figures do not bound the routed drop: 1.0 read VSS 1.11% placed and 1.75% at sign-off, and the placed VDD of 1.0 (2.06%) is raised at the south macro pins, so the placed comparison cannot accept the grid.
+     - moderate
+     - Placed figures only compare floorplans with each other. The grid is accepted on sign-off's static IR analysis of the routed layout.
+     - ``scu-compact`` ``ir`` on the routed layout, recorded in the run record
+   * - C9
+     - The 1.0 utilization of 52.9% does not follow from the patched netlist's figures on the 1.0 core (52.75%), and taps differ by outline.
+     - minor
+     - Each utilization is stated with its own netlist and tap area (1.0 netlist with 375 um2 of taps; patched netlist with 329 um2).
+     - ``compact:check-floorplan`` (utilization of the placed and final layouts)
+   * - C10
+     - The channel table summed to 96 um against 112.12 um of free width, because the four back-to-back gaps were not listed, and the edge columns hold one halo, not two.
+     - minor
+     - Gaps listed as a row, the table sums to the free width, and the halo rule stated per channel kind.
+     - ``compact:floorplan`` log (west and east columns as placed)
+   * - C11
+     - The survivor channel loses 60% of its usable width (20 to 8 um) while its access logic must stay at the macro pins, and an M7 strap pair blocks 1.09 um wherever it falls, 14% of that channel.
+     - moderate
+     - The channel widths were chosen at the floorplan study by global-route overflow and placed timing: with a 10 um survivor channel the worst placed path was lane 0's traceback, and the chosen budget routes with no overflow.
+     - ``compact:`` floorplan study (overflow by layer, placed timing per arrangement), ``scu-compact`` ``routing`` and ``drc``

@@ -273,27 +273,31 @@ width, 64.8% utilized. With 828 rows (223.56 um) a core of 5,440 sites
 (293.76 um) holds the cells at 65.0%, and the die, 2.16 um larger on each
 side, is 298.08 x 227.88 um (67,926 um2, 19% below 1.0).
 
-=====================  ==========================  ==========================
-item                   release 1.0 and 1.1         release 1.1c
-=====================  ==========================  ==========================
-die                    328.752 x 253.8 um          298.08 x 227.88 um
-die area               83,437 um2                  67,926 um2
-core                   6,008 sites by 924 rows     5,440 sites by 828 rows
-aspect ratio (die)     1.295                       1.308
-utilization            52.9% after scan            65.0% after scan
-keep-out centre        (109.584, 126.9) um         (99.36, 113.94) um
-=====================  ==========================  ==========================
+=====================  ================================  ================================
+item                   release 1.0 and 1.1               release 1.1c
+=====================  ================================  ================================
+die                    328.752 x 253.8 um                298.08 x 227.88 um
+die area               83,437 um2                        67,926 um2
+core                   6,008 sites by 924 rows           5,440 sites by 828 rows
+aspect ratio (die)     1.295                             1.308
+utilization            52.9% after scan, 1.0 netlist     65.0% after scan, patched
+                       with 375 um2 of taps              netlist with 329 um2 of taps
+keep-out centre        (109.584, 126.9) um               (99.36, 113.94) um
+=====================  ================================  ================================
 
 The keep-out moves with the outline, one third of the new die width from the
-west edge and at mid-height. Its placement blockage spans y = 91.94 to
-135.94 um, which leaves about 2 um between its edge and the halos of the
-statistics macros north and south of it.
+west edge and at mid-height. Its placement blockage spans x = 77.36 to
+121.36 um and y = 91.94 to 135.94 um. The statistics macros stand 55.56 um
+apart, from y = 86.16 to 141.72 um, so 3.78 um of rows are left between the
+blockage and the halos north and south of it. In x the blockage lies inside
+the statistics group (x = 26.19 to 127.04 um), whose macros stand clear of
+the keep-out's band.
 
 The macros keep the order, orientations and mirroring of 1.0, and the
 column of ten macros still takes 181.64 um of the 293.76 um core width. The
-remaining 112 um are shared as below; every channel width is measured from
-macro edge to macro edge, so 4 um of it are halos, and back-to-back macros
-stay 4 um apart.
+remaining 112.12 um are shared as below. A channel between two macros is
+measured from macro edge to macro edge, so 4 um of it are halos, and the
+edge columns hold one 2 um halo each.
 
 ==========================  ===========  ===========  ==================================
 channel                     1.0 (um)     1.1c (um)    contents
@@ -305,6 +309,8 @@ labels, each of two         12           8            label write and read logic
 survivors                   24           12           traceback units
 label column (east)         18           14.0         label outputs, and the 14 um edge
                                                       clearance
+back-to-back gaps, four     4            4            halo against halo
+total                       142.79       112.12
 ==========================  ===========  ===========  ==================================
 
 The label macros hang from the north edge down to y = 59.1 um, which leaves
@@ -339,11 +345,13 @@ M9          21.6 um          19.44 um              15 (15)
 The M7 straps take 6.3% of the M7 tracks in place of 4.3%, about 0.7 um of
 each 11 um statistics channel.
 
-The flow's static IR analysis (``make ir-place``) judges the grid on the
+The flow's static IR analysis (``make ir-place``) compares grids on the
 placed design before the clock tree, at the slow corner, with the SRAMs at
 4 and 6 mW, 20% activity on every other pin and the M9 pins as sources. It
 reads the derivative's grid at 1.48% on VDD and 0.88% on VSS, against
 2.06% and 1.11% for the placed design of 1.0. The placed VDD figure of 1.0
 stands above its routed sign-off figure (1.61%, VSS 1.75%), because the
 placement analysis reads the VDD pins of the south macros higher than
-sign-off's, so the two are compared with each other, not with the limit.
+sign-off's, so the placed figures compare floorplans with each other and
+are not held to the limit. The grid is accepted on sign-off's analysis of
+the routed layout.

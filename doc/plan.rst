@@ -430,8 +430,9 @@ every other item                    as release 1.1
 ==================================  ==========================================================
 
 The derivative has its own sign-off configuration (``scu-compact``) with the
-block's limits and the die-area goal, and its views are committed in
-``views-1.1c/``. Its risks are routing congestion in the narrower channels
+block's limits and the die-area goal. Its abstract, timing models and pin
+and scan chain lists are committed in ``views-1.1c/``, while its GDS,
+netlist and SPEF are rebuilt and never committed. Its risks are routing congestion in the narrower channels
 and around the keep-out, the pixel-to-statistics paths of lanes 0 and 3 that
 set the worst slack of 1.0, and IR drop, because the same power is drawn
 from a smaller area.
