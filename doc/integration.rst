@@ -384,3 +384,59 @@ GDS, netlist, SPEF      rebuilt, not committed
 
 A chip built with the 1.0 views takes the 1.1 block without a change of
 floorplan or pin plan; its timing should be run again with the 1.1 models.
+
+Release 1.1c
+------------
+
+Release 1.1c is the logic of release 1.1 on a compact outline for a smaller
+slot (``make compact-build``, record in ``runs/compact-1.1c.rst``). Ports,
+register map, ID value (0x04200101), clocks, port budgets, scan chains and
+supply nets are those of 1.1. The outline, the pin positions, the keep-out
+and the power straps differ, so a chip places it from its own views in
+``views-1.1c/``, written by the same scripts and corners as those of 1.0.
+
+Placement. The die is 298.08 x 227.88 um (67,926 um2). Pins keep their
+edges, layers and order, spread over shorter stretches:
+
+============  ====================================================================
+edge          stretches (um)
+============  ====================================================================
+west          ``pix<k>_`` pins, lane 0 at y = 172.81 to 222.73, lane 1 at 116.94 to
+              166.81, lane 2 at 61.07 to 110.94, lane 3 at 5.15 to 55.07
+east          ``label<k>_`` pins over the same stretches as the lane's pixel pins
+south         chains 0 to 6 at x = 5.15 to 128.03, the ``hclk`` chain at 137.05 and
+              140.03, ``scan_en``, ``rst_n``, ``clk``, ``hclk`` and ``hrst_n`` at
+              143.05 to 155.05, the AHB-Lite port at 162.06 to 233.44, chains 7 to
+              14 at 239.44 to 292.91
+============  ====================================================================
+
+The exact position of every pin is in ``views-1.1c/scu_pins.csv``.
+
+TSV keep-out. The 36 x 36 um keep-out is centred at (99.36, 113.94) um, one
+third of the new die width from the west edge and at mid-height, and is
+blocked on M1 to M9 in the abstract, as in 1.0.
+
+Power. The supply pins are the vertical M9 straps, 1.6 um wide, from y =
+2.151 to 225.729 um, at a pitch of 19.44 um in place of 21.6 um.
+
+=======  ======  ============================================  ================
+net      straps  centres (x, um)                               pin shapes
+=======  ======  ============================================  ================
+VDD      15      21.6 + 19.44 *k*, *k* = 0 to 14               18 (three straps split)
+VSS      15      11.88 + 19.44 *k*, *k* = 0 to 14              17 (two straps split)
+=======  ======  ============================================  ================
+
+The block's share of the static IR drop limit stays 2% per rail (14 mV at
+0.7 V), and its own drop is given in the release section of the README.
+
+Timing models. The minimum periods of the compact layout are longer than
+those of 1.1, and still within the clock periods:
+
+====================  ==========  ==========  ==========
+figure                SS          TT          FF
+====================  ==========  ==========  ==========
+``clk``, 1.1          876.3 ps    621.5 ps    484.9 ps
+``clk``, 1.1c         901.7 ps    629.5 ps    494.7 ps
+``hclk``, 1.1         894.8 ps    618.6 ps    468.0 ps
+``hclk``, 1.1c        982.8 ps    660.9 ps    484.6 ps
+====================  ==========  ==========  ==========

@@ -39,6 +39,11 @@ eco-6       9ba027a     32         eco        +64.7    +41.0 / +11.6        0   
 flow-11     2aa6c07     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.1.rst
 eco-7       2aa6c07     32         eco        +64.7    +41.0 / +11.6        0         0      \-           eco-1.1.rst
 sram-4      2aa6c07     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           eco-1.1.rst
+fp-a        74eb4a4     32         grt        +89.2    \- / +10.2           0         \-     44,016       compact-1.1c.rst
+fp-b        (trial)     32         grt        +33.7    \- / +10.3           0         \-     43,999       compact-1.1c.rst
+fp-c        (trial)     32         grt        +51.6    \- / +10.5           0         \-     44,009       compact-1.1c.rst
+compact-1   74eb4a4     32         routed     +84.0    \- / +13.2           0         0      44,133       compact-1.1c.rst
+compact-2   efa6da3     32         routed     +39.4    +38.8 / +13.8        0         0      44,103       compact-1.1c.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -71,6 +76,12 @@ Runs flow-11, eco-7 and sram-4 are the release run of 1.1, from a fresh
 clone of commit 2aa6c07: flow-11 rebuilt the flow-8 DEF byte for byte, eco-7
 the eco-6 DEF byte for byte, and sram-4 gave the figures of sram-2. Both
 sign-off runs of that release passed; they are in ``eco-1.1.rst``.
+
+Runs fp-a to fp-c are the floorplan study of release 1.1c, the compact
+derivative, through global routing (overflow is that of the last global
+route; fp-b and fp-c differ from fp-a only in their channel widths, given in
+the record). Run compact-1 is fp-a through the whole flow, and compact-2 the
+same floorplan with the scan enable tree grouped again after placement.
 Records:
 
 * ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the
@@ -88,3 +99,6 @@ Records:
   release run.
 * ``eco-1.1.rst``: the engineering change of release 1.1: its two patches,
   their goals, layout builds and sign-off runs, and the release run.
+* ``compact-1.1c.rst``: release 1.1c on the compact outline: the floorplan
+  study, its layouts, closure by class, its sign-off runs and the release
+  run.
