@@ -100,3 +100,72 @@ leaf spans are now at most 50 um (83 um half-perimeter). The new leaf
 buffers are legalized among placed cells, which moved the worst setup path
 to lane 1's seam unit and cost about 45 ps of setup after the tree, with
 39.4 ps left at SS.
+
+Closure by class
+----------------
+
+==========================  =====================================================  ==================
+class                       cause and fix                                          result
+==========================  =====================================================  ==================
+design rules (slew)         scan-enable leaves spread by placement; tree grouped   0 pins over the
+                            again after placement, scan-enable nets repaired in    limit (81 before)
+                            scan shift
+setup                       none needed; worst path local to lane 1's seam unit    +43.4 ps at SS
+hold                        the flow's hold repair at both corners and in shift    +13.8 ps at FF
+clock tree                  none needed; shorter tree than 1.0                     skew 43.2 ps, 280.7 ps
+                                                                                   insertion
+IR drop                     grid set before placement (M7 at 17.28 um, M8 and      1.28% / 1.38%
+                            M9 at 19.44 um)
+routing, DRC, LVS           none needed                                            0, 7 of 7
+==========================  =====================================================  ==================
+
+The ECO stage of the flow (``flow/eco.tcl``) repaired the last hold and
+setup misses on the routed database of both layouts: on compact-2 it added
+hold buffers and routed 3,204 nets again, from a routed setup slack of
++39.3 ps and hold slack of +9.9 ps to +39.4 ps and +13.8 ps.
+
+Sign-off runs
+-------------
+
+========  ==========  ===============================================  =========  ==========
+run       layout      verdict                                          wall time  peak memory
+========  ==========  ===============================================  =========  ==========
+1         compact-1   stopped in gate-level simulation;                55 min     \-
+                      ``electrical`` failed (81 pins over the slew
+                      limit), every other check finished had passed
+2         compact-2   SIGNOFF FAIL, 29 passed; failed: ``record``,     71 min     8.9 GB
+                      since ``runs/signoff.csv`` had no row for
+                      ``scu-compact`` yet
+========  ==========  ===============================================  =========  ==========
+
+Run 1 was stopped by hand once the slew miss and its cause were known, to
+free the machine for the next layout; its gate-level simulation had not
+ended. Runs 1 and 2 each shared the machine with other work (CI, the own
+checks) for part of their time.
+
+Sign-off figures of compact-2 (run 2), against release 1.1 (its release
+run):
+
+=================================  ==============================  ==============================
+figure                             1.1                             1.1c
+=================================  ==============================  ==============================
+setup, ``func``, SS / TT / FF      +70.9 / +218.8 / +278.8 ps      +43.4 / +188.0 / +261.4 ps
+setup, ``shift``, SS / TT / FF     +703.2 / +788.4 / +831.0 ps     +693.2 / +780.6 / +827.2 ps
+hold, both modes, SS / TT / FF     +41.0 / +24.6 / +13.1 ps        +38.7 / +23.2 / +13.8 ps
+IR drop, VDD / VSS                 1.61% / 1.75%                   1.28% / 1.38% (9.0 / 9.7 mV)
+power on the workload at TT        161.4 mW                        161.5 mW
+die, core area                     83,437, 80,939 um2              67,926, 65,673 um2
+cell area                          13,716 um2                      13,701 um2
+wire length                        562,881 um                      586,980 um
+DRC, LVS                           0, 7 of 7                       0, 7 of 7
+=================================  ==============================  ==============================
+
+The project's own checks on compact-2 (``make compact-checks``, on sign-off's
+extraction of run 2) passed: scan shift through 16 chains and 19,244 cells
+in 1,359 cycles, four-state reset on RTL and netlist, clock and cell-mix
+targets (``clk`` skew 43.2 ps and insertion 280.7 ps, ``hclk`` 3.8 ps and
+93.9 ps, worst of SS and FF; SLVT 3.7%; hold buffers 5.4% of cell area), and
+the floorplan check at 67.7% utilization, with its run on the 1.0 keep-out
+failing as it must. The SRAM path table (``make compact-sram-paths``) gives
+setup of at least +311.3 ps at SS (statistics read data, against +351.2 ps
+in 1.0) and hold into the macros of at least +19.4 ps at FF.
