@@ -14,6 +14,21 @@ scu,setup_slack_ns,0.070915
 scu,synth_cells,73236
 scu,timed_endpoints,100266
 scu,wire_length_um,562287
+scu-compact,bench_label_latency_rows,64.06
+scu-compact,bench_pairs_per_cycle,3.9996
+scu-compact,cell_area_um2,13701
+scu-compact,core_area_um2,65673
+scu-compact,die_area_um2,67926.5
+scu-compact,excepted_endpoints,2468
+scu-compact,exceptions,13
+scu-compact,hold_slack_ns,0.013764
+scu-compact,max_delays_ns,0.941
+scu-compact,period_ns,0.941
+scu-compact,power_mw,161.534
+scu-compact,setup_slack_ns,0.043356
+scu-compact,synth_cells,71424
+scu-compact,timed_endpoints,100266
+scu-compact,wire_length_um,586977
 scu-eco1,bench_label_latency_rows,64.06
 scu-eco1,bench_pairs_per_cycle,3.9996
 scu-eco1,cell_area_um2,13715.6
