@@ -136,12 +136,19 @@ run       layout      verdict                                          wall time
 2         compact-2   SIGNOFF FAIL, 29 passed; failed: ``record``,     71 min     8.9 GB
                       since ``runs/signoff.csv`` had no row for
                       ``scu-compact`` yet
+3         compact-2   SIGNOFF PASS, 29 passed; ``record`` not          72 min     8.5 GB
+                      applicable, since this ``--record`` run wrote
+                      the 15 rows of ``scu-compact`` (commit 53fa03b)
 ========  ==========  ===============================================  =========  ==========
 
 Run 1 was stopped by hand once the slew miss and its cause were known, to
 free the machine for the next layout; its gate-level simulation had not
-ended. Runs 1 and 2 each shared the machine with other work (CI, the own
-checks) for part of their time.
+ended. Runs 1 to 3 each shared the machine with other work (CI, the own
+checks, the other run) for part of their time. Runs 2 and 3 judged the same
+DEF (SHA-256 10b0b559...) and gave the same figures; run 3 was started with
+``--record`` at commit ffb153f, because the record check needs the rows that
+only such a run writes, and it is the sign-off of release 1.1c's layout
+until its release run.
 
 Sign-off figures of compact-2 (run 2), against release 1.1 (its release
 run):
@@ -169,3 +176,11 @@ the floorplan check at 67.7% utilization, with its run on the 1.0 keep-out
 failing as it must. The SRAM path table (``make compact-sram-paths``) gives
 setup of at least +311.3 ps at SS (statistics read data, against +351.2 ps
 in 1.0) and hold into the macros of at least +19.4 ps at FF.
+
+``make signoff`` was run once in the working build with a stand-in for the
+sign-off command, to follow its new steps: both release DEFs compared equal
+to their release builds, the comparison failed on the changed copy, the
+three stand-in runs started two at a time, and the own checks and SRAM path
+tables of all three layouts ran, the 1.0 and 1.1 tables failing as they must
+without those layouts' sign-off extraction, so the target failed at the end.
+It judged no layout. The release run of 1.1c has not been made.

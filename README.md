@@ -14,6 +14,43 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
+**Release 1.1c** is the logic of release 1.1 on a compact outline for a
+second SoC: the patched RTL synthesized with the 1.0 settings and taken
+through the whole flow from floorplan to GDS on a die of 298.08 x 227.88 um
+(67,926 um2, 65.0% after scan, against 83,437 um2 and 53%), with the same
+ports, clocks, modes, budgets and ID value (0x04200101). The stage scripts
+are shared, and the derivative differs in `flow/settings/compact` and its
+build folder (`make compact-build`, sign-off configuration
+`signoff/scu_compact.toml`, views in `views-1.1c/`, picture
+`doc/layout-1.1c.png`, record `runs/compact-1.1c.rst`). Its
+layout (final DEF SHA-256 `10b0b559...`, built at commit `efa6da3` and
+unchanged since) passed sign-off run 3 with **SIGNOFF PASS** for
+`scu-compact` (29 passed, the release bars not applied), and every own check
+and the SRAM path table pass on it. `make signoff` now builds and signs off
+all three configurations and fails if the 1.0 or 1.1 final DEF differs from
+its release build. **The release run of 1.1c** (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone) **has not been made yet**, so
+1.1c has no release commit; the figures below are from sign-off run 3 and
+the own checks on sign-off's extraction of that layout (`runs/compact-1.1c.rst`).
+
+![layout of release 1.1c](doc/layout-1.1c.png)
+
+| target | specification | 1.1 (release run, `2aa6c07`) | 1.1c (sign-off run 3) |
+|---|---|---|---|
+| die | 1.1c at most 68,100 um2, all at most 83,438 um2 | 328.752 x 253.8 um, 83,437 um2 | 298.08 x 227.88 um, 67,926 um2 |
+| utilization | 53% (1.0, 1.1), 65% (1.1c) at the start | 55.0% final | 65.0% after scan, 67.7% final |
+| setup, `func` | 941 ps at SS | +70.9 / +218.8 / +278.8 ps (SS / TT / FF) | +43.4 / +188.0 / +261.4 ps |
+| setup, `shift` | 10 ns shift clock | +703.2 / +788.4 / +831.0 ps | +693.2 / +780.6 / +827.2 ps |
+| hold, both modes | at SS and FF, 8 ps uncertainty | +41.0 / +24.6 / +13.1 ps | +38.7 / +23.2 / +13.8 ps |
+| `clk` skew, insertion | at most 80 ps, 350 ps | 34.2 ps, 275.9 ps | 43.2 ps, 280.7 ps |
+| `hclk` skew, insertion | at most 80 ps, 350 ps | 3.9 ps, 115.0 ps | 3.8 ps, 93.9 ps |
+| static IR, VDD / VSS | 2% per rail | 1.61% / 1.75% | 1.28% / 1.38% |
+| SLVT, hold buffers | at most 35% of cells, under 10% of cell area | 3.5%, 5.5% | 3.7%, 5.4% |
+| SRAM paths | \- | setup at least +351.2 ps (SS), hold at least +19.2 ps (FF) | setup at least +311.3 ps (SS), hold at least +19.4 ps (FF) |
+| DRC, LVS | clean | 0, 7 of 7 | 0, 7 of 7 |
+| cell area | \- | 13,715.6 um2 | 13,701 um2 |
+| power | \- | 161.4 mW on the workload at TT | 161.5 mW |
+
 **Release 1.1 is commit `2aa6c07`, signed off.** It adds the read-only ID
 register at 0x020 (`doc/interface.rst`) as an engineering change on the
 routed 1.0 database: patches in `eco/` applied to copies of `rtl/` and
@@ -93,10 +130,18 @@ scan, clock tree and routing, the hand-off views (`make views`, listed in
 nothing to judge), and every own check passes on that layout. Release 1.1
 (the ID register as an engineering change) is signed off: its release run at
 commit `2aa6c07` gave SIGNOFF PASS for both configurations, and every own
-check passed on both layouts. The target figures below
-the release section are those of release 1.0, sign-off run 7 at `70ef1bd`.
+check passed on both layouts. Release 1.1c, the compact derivative, is built
+to GDS with its views, and its sign-off figures are in the release section.
+The target figures below the release section are those of release 1.0,
+sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
+
+* Release 1.1c: the release run (`make signoff SIGNOFF_ARGS=--release` from a
+  fresh clone, with the three sign-off runs) has not been made. Its layout
+  passed sign-off run 3 (SIGNOFF PASS, without the release bars), and `make
+  signoff`'s new steps were run once with a stand-in for the sign-off
+  command to follow their order and exit status, not for their verdicts.
 
 * The project's own equivalence job, as set up, decides neither release's
   routed netlist: on the routed 1.1 netlist against the patched RTL it ended
@@ -109,6 +154,17 @@ Open and known weaknesses:
 * The patched bench's `edge_weights` run covers edge weights of 64 to 255 but
   does not kill survivor 29, which needs edge strengths that the scene has
   only beside the box interior.
+* Release 1.1c: the scan enable tree of 1.0 and 1.1 is grouped at the first
+  placement only, and the timing-driven placement leaves leaf nets of up to
+  102 um there, within the slew limit. The derivative groups it again after
+  placement (`runs/compact-1.1c.rst`); 1.0 and 1.1 keep their byte-identical
+  layouts.
+* Release 1.1c: the flow's placed IR analysis reads the VDD pins of the
+  south macros higher than sign-off does (1.0 placed 2.06% against 1.61%
+  routed), so placed IR figures only compare floorplans.
+* Release 1.1c: the statistics and survivor access logic was not measured
+  against the macro pins; only global-route overflow, placed timing and the
+  SRAM path table judge it.
 
 * The block has 72,721 logic cells against the statement of work's estimate
   of about 52,000, at every accepted number of seam positions
@@ -144,18 +200,25 @@ equivalence of the placed netlist with the RTL, the early sign-off on the
 placed layout, and the floorplan check; for release 1.1 it runs the
 sign-off command's lock, design, testbench, coverage and mutants on the
 patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
-RTL's synthesized netlist with that RTL. `make signoff` rebuilds release 1.0
+RTL's synthesized netlist with that RTL; for release 1.1c it runs the
+derivative's flow through placement, its early sign-off on the placed layout
+and its floorplan check, once more with the keep-out of 1.0, which must
+fail. `make signoff` rebuilds release 1.0
 from a clean checkout to GDS, the layout picture and the hand-off views,
 builds the 1.1 change on that database (`make eco-build`: patched sources,
 synthesis, logic patch with its proof, layout change, GDS, picture and
-views), runs the
-whole sign-off of both configurations side by side (options in
-`SIGNOFF_ARGS` for both, such as `--release`, and in `ECO_SIGNOFF_ARGS` for
-the change alone), then the project's own checks on both final layouts
-(`make checks` and `make eco-checks`: scan shift, four-state reset, clock
-tree and cell mix targets, floorplan), the SRAM path table
-(`make sram-paths`) and the long regression on the patched RTL
-(`make long`), and fails if any of them fails. The two sign-off runs side by
+views) and release 1.1c on the compact outline (`make compact-build`),
+compares the final DEFs of 1.0 and 1.1 with the SHA-256 sums of their release
+builds (`make check-release-defs`, `flow/release_defs.sha256`) and sees that
+comparison fail on a changed copy, runs the whole sign-off of the three
+configurations, two side by side and the third once one of them has ended
+(options in `SIGNOFF_ARGS` for all, such as `--release`, and in
+`ECO_SIGNOFF_ARGS` for the change alone), then the project's own checks on
+the three final layouts (`make checks`, `make eco-checks` and `make
+compact-checks`: scan shift, four-state reset, clock tree and cell mix
+targets, floorplan), the SRAM path tables (`make sram-paths`, `make
+eco-sram-paths`, `make compact-sram-paths`) and the long regression on the
+patched RTL (`make long`), and fails if any of them fails. The two sign-off runs side by
 side used up to 33 GB of memory together (sampled every 20 s in the
 release run of 1.1); a third sign-off run beside them was stopped by the
 system for want of memory. `make cases` regenerates the testbench's expected
@@ -178,12 +241,13 @@ committed.
 | `model/` | reference model of a lane in Python |
 | `tests/` | expected results of the testbench runs with their generator, the own checks' benches, the long regression |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout stages (floorplan to GDS), views and SRAM path scripts, and their settings |
+| `flow/` | layout stages (floorplan to GDS), IR, views and SRAM path scripts, their settings (those of release 1.1c in `flow/settings/compact`), and the SHA-256 sums of the release DEFs |
 | `views/` | generated hand-off views: abstract, SS, TT and FF timing models, pin order, scan chain list |
 | `views-1.1/` | the same views of the release 1.1 layout |
+| `views-1.1c/` | the same views of the release 1.1c layout |
 | `eco/` | release 1.1: RTL and testbench patches, the logic patch and layout change scripts, the change's make include |
 | `scripts/` | the project's own checks |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
-| `signoff/` | sign-off configuration, the specification's limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.1c, the specification's limits |
 | `doc/` | plan, interface, floorplan, integration, verification, checks, design review |
 | `runs/` | table of runs and records of the runs that decided something |
