@@ -427,7 +427,10 @@ VSS      15      11.88 + 19.44 *k*, *k* = 0 to 14              17 (two straps sp
 =======  ======  ============================================  ================
 
 The block's share of the static IR drop limit stays 2% per rail (14 mV at
-0.7 V), and its own drop is given in the release section of the README.
+0.7 V). Sign-off run 3 of ``runs/compact-1.1c.rst`` read 1.28% (9.0 mV) on
+VDD and 1.38% (9.7 mV) on VSS, with ideal supplies on every pin shape and the
+SRAMs at the same estimated powers as in 1.0, and 161.5 mW for the block on
+the testbench workload at TT.
 
 Timing models. The minimum periods of the compact layout are longer than
 those of 1.1, and still within the clock periods:
