@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/scu.toml
 
-.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence ci-compact-flow ci-compact-early ci-compact-floorplan bench cases signoff signoff-run checks views clean
+.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence ci-compact-flow ci-compact-floorplan bench cases signoff signoff-run checks views clean
 
 all: ci
 
@@ -27,8 +27,8 @@ bench:
 # may run side by side (make -j), so each sign-off run has its own folder.
 ECO_CONFIG := signoff/scu_eco1.toml
 
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence \
-  ci-compact-flow ci-compact-early ci-compact-floorplan
+ci: ci-signoff ci-flow ci-equivalence ci-floorplan ci-eco-signoff ci-eco-equivalence \
+  ci-compact-flow ci-early ci-compact-floorplan
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu
@@ -42,14 +42,12 @@ ci-eco-equivalence: eco-synth
 ci-flow: synth place
 
 # release 1.1c: the compact derivative through placement, its early sign-off
-# and its floorplan check, once more with the keep-out of 1.0, which must fail
+# (in ci-early) and its floorplan check, once more with the keep-out of 1.0,
+# which must fail
 COMPACT_CONFIG := signoff/scu_compact.toml
 
 ci-compact-flow: eco-synth
 	$(MAKE) compact-place
-
-ci-compact-early: ci-compact-flow
-	signoff run $(COMPACT_CONFIG) --early build/compact/flow/place.def --out build/signoff/ci-scu-compact-early
 
 ci-compact-floorplan: ci-compact-flow
 	$(MAKE) compact-check-floorplan CHECK_DEF=build/compact/flow/place.def
@@ -58,8 +56,17 @@ ci-compact-floorplan: ci-compact-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
 
-ci-early: ci-flow
-	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci-scu-early
+# the early sign-off of 1.0 and of the derivative, side by side, since each
+# only reads its own placed layout
+ci-early: ci-flow ci-compact-flow
+	@status=0; \
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci-scu-early \
+	  > build/ci-early-scu.log 2>&1 & base=$$!; \
+	signoff run $(COMPACT_CONFIG) --early build/compact/flow/place.def --out build/signoff/ci-scu-compact-early \
+	  > build/ci-early-scu-compact.log 2>&1 & compact=$$!; \
+	wait $$base || status=1; wait $$compact || status=1; \
+	cat build/ci-early-scu.log build/ci-early-scu-compact.log; \
+	exit $$status
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
