@@ -150,6 +150,44 @@ DEF (SHA-256 10b0b559...) and gave the same figures; run 3 was started with
 only such a run writes, and it is the sign-off of release 1.1c's layout
 until its release run.
 
+The verdict lines of run 3::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 335 s
+    PASS  electrical   19 of 19 items passed, 335 s
+    PASS  corners      11 of 11 items passed, 345 s
+    PASS  slack        36 of 36 items passed, 349 s
+    PASS  crossings    9 of 9 items passed, 396 s
+    PASS  lvs          7 of 7 items passed, 415 s
+    PASS  bench        15 of 15 items passed, 469 s
+    PASS  coverage     3 of 3 items passed, 868 s
+    PASS  macros       11 of 11 items passed, 901 s
+    PASS  exceptions   3 of 3 items passed, 1176 s
+    PASS  clocks       16 of 16 items passed, 1177 s
+    PASS  constrained  19 of 19 items passed, 1177 s
+    PASS  sdc          21 of 21 items passed, 1178 s
+    PASS  power        4 of 4 items passed, 1528 s
+    PASS  ir           2 of 2 items passed, 1824 s
+    PASS  routing      6 of 6 items passed, 2223 s
+    PASS  equiv        6 of 6 items passed, 2886 s
+    PASS  drc          3 of 3 items passed, 2902 s
+    PASS  mutants      2 of 2 items passed, 3140 s
+    PASS  rtl          6 of 6 items passed, 3160 s
+    PASS  gatesim      22 of 22 items passed, 4327 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS scu-compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 Sign-off figures of compact-2 (run 2), against release 1.1 (its release
 run):
 
