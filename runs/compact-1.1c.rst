@@ -222,3 +222,9 @@ three stand-in runs started two at a time, and the own checks and SRAM path
 tables of all three layouts ran, the 1.0 and 1.1 tables failing as they must
 without those layouts' sign-off extraction, so the target failed at the end.
 It judged no layout. The release run of 1.1c has not been made.
+
+CI (``.ci/run``) passed on a clean clone of commit 8b70c0a with an
+empty HOME in 1,041 s, with the two early sign-off runs side by side (1,361 s
+with them in turn, on the commit before). The same clone's ``make
+compact-final`` rebuilt the compact-2 DEF byte for byte (SHA-256
+10b0b559...).
