@@ -35,7 +35,7 @@ the own checks on sign-off's extraction of that layout (`runs/compact-1.1c.rst`)
 
 ![layout of release 1.1c](doc/layout-1.1c.png)
 
-| target | specification | 1.1 (release run, `2aa6c07`) | 1.1c (sign-off run 3) |
+| target | specification | 1.1 (release run of `2aa6c07`) | 1.1c (sign-off run 3 at `ffb153f`, layout of `efa6da3`) |
 |---|---|---|---|
 | die | 1.1c at most 68,100 um2, all at most 83,438 um2 | 328.752 x 253.8 um, 83,437 um2 | 298.08 x 227.88 um, 67,926 um2 |
 | utilization | 53% (1.0, 1.1), 65% (1.1c) at the start | 55.0% final | 65.0% after scan, 67.7% final |
