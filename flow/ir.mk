@@ -14,3 +14,15 @@ $(FLOW_DIR)/reports/%.ir.rpt: $(FLOW_DIR)/%.odb flow/ir.tcl $(FLOW_COMMON)
 
 # the power grid judged on the placed design, before the clock tree
 ir-place: $(FLOW_DIR)/reports/place.ir.rpt
+
+# distance from the SRAM pins to the standard cells on their nets, on the
+# final layout as built (never made again from here)
+.PHONY: macro-access
+macro-access:
+	@test -f $(FLOW_DIR)/final.odb || { echo "macro-access: no $(FLOW_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/macro_access.rpt
+	@$(FLOW_ENV) ACCESS_REPORT=$(FLOW_DIR)/reports/macro_access.rpt \
+	  $(PNR) -log $(FLOW_DIR)/reports/macro_access.log flow/macro_access.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/reports/macro_access.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/macro_access.rpt

@@ -124,6 +124,37 @@ setup misses on the routed database of both layouts: on compact-2 it added
 hold buffers and routed 3,204 nets again, from a routed setup slack of
 +39.3 ps and hold slack of +9.9 ps to +39.4 ps and +13.8 ps.
 
+Access logic at the macro pins
+------------------------------
+
+The floorplan keeps the statistics and survivor access logic in channels
+narrower than those of 1.0 (C4, C11). ``make compact-macro-access`` (and
+``make macro-access`` for 1.0, with ``FLOW_DIR=build/eco/flow`` for 1.1)
+measures, on the final layout, the Manhattan distance from the centre of each
+SRAM signal pin (clock pins left out) to the centres of the standard cell pins
+on its net: "near" is the nearest such cell pin, the first access cell, and
+"far" the farthest, the net's reach. It judges nothing and has no limit. Run
+on the compact-2 layout (DEF 10b0b559...) and on the 1.0 and 1.1 layouts of
+their release builds (DEF 4695e132... and 496222db..., which gave the same
+figures), in um:
+
+==========  =====  =======  =========  ========  ========  ========
+role        pins   layout   near mean  near max  far mean  far max
+==========  =====  =======  =========  ========  ========  ========
+labels      352    1.0      28.44      160.08    28.44     160.08
+labels      352    1.1c     22.22      116.36    22.23     116.36
+stats       2,128  1.0      10.79      69.47     13.14     70.66
+stats       2,128  1.1c     8.20       36.51     10.35     63.92
+survivor    808    1.0      9.62       49.11     9.62      49.11
+survivor    808    1.1c     6.98       32.87     6.98      32.87
+==========  =====  =======  =========  ========  ========  ========
+
+The access logic of the derivative sits nearer its pins than that of 1.0 in
+every role, on a die 19% smaller. The largest reaches are label read data
+going to gates of the traceback unit (80.18 to 116.36 um on lanes 1 to 3) and statistics read data of lane 2 fanning out to the
+background unit (63.92 um). The SRAM path table times the paths into and
+out of every macro (setup at least +311.3 ps at SS).
+
 Sign-off runs
 -------------
 

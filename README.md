@@ -162,9 +162,11 @@ Open and known weaknesses:
 * Release 1.1c: the flow's placed IR analysis reads the VDD pins of the
   south macros higher than sign-off does (1.0 placed 2.06% against 1.61%
   routed), so placed IR figures only compare floorplans.
-* Release 1.1c: the statistics and survivor access logic was not measured
-  against the macro pins; only global-route overflow, placed timing and the
-  SRAM path table judge it.
+* Release 1.1c: the distance of the access logic from the SRAM pins is
+  measured (`make compact-macro-access`: at most 36.5 um to the first cell
+  of a statistics pin and 32.9 um of a survivor pin, against 69.5 and 49.1
+  um in 1.0; `runs/compact-1.1c.rst`), but no limit judges it; global-route
+  overflow, placed timing and the SRAM path table do.
 
 * The block has 72,721 logic cells against the statement of work's estimate
   of about 52,000, at every accepted number of seam positions
