@@ -245,7 +245,11 @@ Hand-off views
 ``make views`` writes the views below into ``build/flow/views/`` from the
 final layout. Each timing model is written in a session of its own, with only
 its corner's libraries loaded, because with several corners loaded the fast
-model takes the slow clock-to-output. Every session reads the same
+model takes the slow clock-to-output. In the committed models the
+clock-to-output of ``label0_eof`` spans 283.9 to 410.5 ps in ``scu_ff.lib``
+against 482.7 to 747.8 ps in ``scu_ss.lib`` (``views/``), and 257.0 to 399.0
+ps against 433.8 to 760.1 ps in ``views-1.1c/``, so each fast model carries
+the fast corner's delays. Every session reads the same
 parasitics, which the SS session extracts from the routed layout. The models
 are written in the functional mode from constraints without the driving cell,
 which would otherwise count into every arc, and with the block's derates (5%
