@@ -252,10 +252,105 @@ to their release builds, the comparison failed on the changed copy, the
 three stand-in runs started two at a time, and the own checks and SRAM path
 tables of all three layouts ran, the 1.0 and 1.1 tables failing as they must
 without those layouts' sign-off extraction, so the target failed at the end.
-It judged no layout. The release run of 1.1c has not been made.
+It judged no layout.
 
 CI (``.ci/run``) passed on a clean clone of commit 8b70c0a with an
 empty HOME in 1,041 s, with the two early sign-off runs side by side (1,361 s
 with them in turn, on the commit before). The same clone's ``make
 compact-final`` rebuilt the compact-2 DEF byte for byte (SHA-256
 10b0b559...).
+
+Release run
+-----------
+
+The release run of 1.1c was made from a fresh clone of commit 2531fe3, with
+an empty build folder (a link to an empty folder under ``/var/cache``) and an
+empty HOME, by ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--release``. It
+ended with ``make signoff: PASS`` (exit status 0) after 2 h 52 min 3 s of
+wall-clock time:
+
+* The builds took about 10 min: release 1.0 from synthesis to GDS, picture
+  and views, the 1.1 change on that database (its logic patch proved, and
+  the proof seen to fail on a changed cone), and the derivative to GDS,
+  picture and views. The clone's committed views and pictures were left
+  unchanged by the rebuild (``git status`` clean at the end).
+* ``check-release-defs`` passed (the 1.0 and 1.1 final DEFs equal their
+  release builds, 4695e132... and 496222db...), and its negative run failed
+  on the DEF with its die area changed, as it must. The derivative's final
+  DEF is the compact-2 DEF, SHA-256 10b0b559..., byte for byte.
+* ``scu`` and ``scu-eco1`` ran side by side at ``-j 7`` each, 4,872 s and
+  4,847 s to their last check; ``scu-compact`` started when they had ended
+  and took 4,592 s alone.
+* The own checks, the three SRAM path tables and the long regression on the
+  patched RTL took about 4 min.
+
+Peak memory: the largest single process reached 12.5 GB (maximum resident
+set size from ``/usr/bin/time``); memory in use on the machine, sampled every
+60 s, peaked at 37.4 GB about three and a half minutes into the two
+sign-off runs side by side
+(the 1.1 release run's sampling, every 20 s, had read 33 GB).
+
+Verdicts:
+
+* ``SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, levels,
+  faults``
+* ``SIGNOFF PASS scu-eco1: 31 passed; not applicable: antenna, levels,
+  faults``
+* ``SIGNOFF PASS scu-compact: 30 passed; not applicable: frozen, antenna,
+  levels, faults``. With ``--release`` the record check compared the 17
+  figures of each configuration with its rows in ``runs/signoff.csv`` and
+  passed, so the derivative's figures are those of run 3 (setup +43.4 ps at
+  SS, hold +13.8 ps at FF, power 161.5 mW, die 67,926 um2).
+
+The verdict lines of ``scu-compact`` in the release run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  crossings    9 of 9 items passed, 143 s
+    PASS  macros       11 of 11 items passed, 203 s
+    PASS  lvs          7 of 7 items passed, 256 s
+    PASS  bench        15 of 15 items passed, 406 s
+    PASS  coverage     3 of 3 items passed, 509 s
+    PASS  parasitics   3 of 3 items passed, 620 s
+    PASS  electrical   19 of 19 items passed, 621 s
+    PASS  slack        36 of 36 items passed, 623 s
+    PASS  corners      11 of 11 items passed, 623 s
+    PASS  power        4 of 4 items passed, 1145 s
+    PASS  exceptions   3 of 3 items passed, 1222 s
+    PASS  constrained  19 of 19 items passed, 1223 s
+    PASS  clocks       16 of 16 items passed, 1223 s
+    PASS  sdc          21 of 21 items passed, 1223 s
+    PASS  routing      6 of 6 items passed, 1691 s
+    PASS  equiv        6 of 6 items passed, 1835 s
+    PASS  ir           2 of 2 items passed, 2038 s
+    PASS  rtl          6 of 6 items passed, 2665 s
+    PASS  drc          3 of 3 items passed, 3647 s
+    PASS  mutants      2 of 2 items passed, 3964 s
+    PASS  gatesim      22 of 22 items passed, 4592 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scu-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed on all three layouts (``make checks``, ``make
+eco-checks``, ``make compact-checks``): scan shift through 16 chains and
+19,244 cells in 1,359 cycles, four-state reset on RTL and netlist, clock and
+cell-mix targets on sign-off's extraction of each layout, and the floorplan
+check, whose run with the keep-out of 1.0 failed on the derivative as it
+must. On the derivative the targets read ``clk`` skew 43.2 ps and insertion
+280.7 ps, ``hclk`` skew 3.8 ps and insertion 93.9 ps (worst of SS and FF),
+SLVT 3.7% of 90,797 cells and hold buffers 5.4% of cell area, as in run 3.
+The SRAM path tables gave setup of at least +351.2 ps at SS and hold of at
+least +19.2 ps at FF on 1.0 and on 1.1 (sram-5, sram-6), and +311.3 ps and
++19.4 ps on the derivative (sram-7). The long regression on the patched RTL
+passed its four runs (``long_workload`` at 4.0000 pairs per cycle and a
+label latency of 64.06 rows, ``long_label_wait``, ``long_stall``,
+``long_framing``).

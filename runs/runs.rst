@@ -44,6 +44,12 @@ fp-b        (trial)     32         grt        +33.7    \- / +10.3           0   
 fp-c        (trial)     32         grt        +51.6    \- / +10.5           0         \-     44,009       compact-1.1c.rst
 compact-1   74eb4a4     32         routed     +84.0    \- / +13.2           0         0      44,133       compact-1.1c.rst
 compact-2   efa6da3     32         routed     +39.4    +38.8 / +13.8        0         0      44,103       compact-1.1c.rst
+flow-12     2531fe3     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       compact-1.1c.rst
+eco-8       2531fe3     32         eco        +64.7    +41.0 / +11.6        0         0      \-           compact-1.1c.rst
+compact-3   2531fe3     32         routed     +39.4    +38.8 / +13.8        0         0      44,103       compact-1.1c.rst
+sram-5      2531fe3     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           compact-1.1c.rst
+sram-6      2531fe3     32         eco        +351.2   +96.4 / +19.2        0         \-     \-           compact-1.1c.rst
+sram-7      2531fe3     32         routed     +311.3   +98.1 / +19.4        0         \-     \-           compact-1.1c.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run. Placed worst setup slack
@@ -82,6 +88,15 @@ derivative, through global routing (overflow is that of the last global
 route; fp-b and fp-c differ from fp-a only in their channel widths, given in
 the record). Run compact-1 is fp-a through the whole flow, and compact-2 the
 same floorplan with the scan enable tree grouped again after placement.
+
+Runs flow-12, eco-8, compact-3 and sram-5 to sram-7 are the release run of
+1.1c, from a fresh clone of commit 2531fe3 with an empty build folder and
+HOME (``make signoff SIGNOFF_ARGS=--release``): flow-12 rebuilt the flow-8
+DEF byte for byte, eco-8 the eco-6 DEF, and compact-3 the compact-2 DEF
+(SHA-256 10b0b559...); sram-5 and sram-6 are the SRAM path tables of the 1.0
+and 1.1 layouts and gave the figures of sram-2, and sram-7 that of the
+derivative. The three sign-off runs of that release are in
+``compact-1.1c.rst``.
 Records:
 
 * ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the

@@ -14,28 +14,33 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-**Release 1.1c** is the logic of release 1.1 on a compact outline for a
-second SoC: the patched RTL synthesized with the 1.0 settings and taken
-through the whole flow from floorplan to GDS on a die of 298.08 x 227.88 um
-(67,926 um2, 65.0% after scan, against 83,437 um2 and 53%), with the same
-ports, clocks, modes, budgets and ID value (0x04200101). The stage scripts
-are shared, and the derivative differs in `flow/settings/compact` and its
-build folder (`make compact-build`, sign-off configuration
-`signoff/scu_compact.toml`, views in `views-1.1c/`, picture
-`doc/layout-1.1c.png`, record `runs/compact-1.1c.rst`). Its
-layout (final DEF SHA-256 `10b0b559...`, built at commit `efa6da3` and
-unchanged since) passed sign-off run 3 with **SIGNOFF PASS** for
-`scu-compact` (29 passed, the release bars not applied), and every own check
-and the SRAM path table pass on it. `make signoff` now builds and signs off
-all three configurations and fails if the 1.0 or 1.1 final DEF differs from
-its release build. **The release run of 1.1c** (`make signoff
-SIGNOFF_ARGS=--release` from a fresh clone) **has not been made yet**, so
-1.1c has no release commit; the figures below are from sign-off run 3 and
-the own checks on sign-off's extraction of that layout (`runs/compact-1.1c.rst`).
+**Release 1.1c is commit `2531fe3`, signed off.** It is the logic of
+release 1.1 on a compact outline for a second SoC: the patched RTL
+synthesized with the 1.0 settings and taken through the whole flow from
+floorplan to GDS on a die of 298.08 x 227.88 um (67,926 um2, 65.0% after
+scan, against 83,437 um2 and 53%), with the same ports, clocks, modes,
+budgets and ID value (0x04200101). The stage scripts are shared, and the
+derivative differs in `flow/settings/compact` and its build folder (`make
+compact-build`, sign-off configuration `signoff/scu_compact.toml`, views in
+`views-1.1c/`, picture `doc/layout-1.1c.png`, record
+`runs/compact-1.1c.rst`). Its release run (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of `2531fe3` with an empty build
+folder and HOME, 2 h 52 min, peak memory in use 37.4 GB) rebuilt release
+1.0, the 1.1 change and the derivative, found the 1.0 and 1.1 final DEFs
+equal to their release builds and the derivative's equal to the layout of
+`efa6da3` (SHA-256 `10b0b559...`), and gave **SIGNOFF PASS** for `scu`
+(30 passed), `scu-eco1` (31 passed) and `scu-compact` (30 passed, its
+figures equal to the recorded rows); every own check, the three SRAM path
+tables and the long regression on the patched RTL passed (`make signoff:
+PASS`). The figures below are from the derivative's sign-off (run 3, the
+rows that the release run compared) and the own checks on sign-off's
+extraction of its layout. The commits after `2531fe3` add the measurement of
+the access logic's distance from the SRAM pins (`make macro-access`) and
+records; they change no input of the layouts or of sign-off.
 
 ![layout of release 1.1c](doc/layout-1.1c.png)
 
-| target | specification | 1.1 (release run of `2aa6c07`) | 1.1c (sign-off run 3 at `ffb153f`, layout of `efa6da3`) |
+| target | specification | 1.1 (release run of `2aa6c07`) | 1.1c (release run of `2531fe3`, layout of `efa6da3`) |
 |---|---|---|---|
 | die | 1.1c at most 68,100 um2, all at most 83,438 um2 | 328.752 x 253.8 um, 83,437 um2 | 298.08 x 227.88 um, 67,926 um2 |
 | utilization | 53% (1.0, 1.1), 65% (1.1c) at the start | 55.0% final | 65.0% after scan, 67.7% final |
@@ -130,18 +135,13 @@ scan, clock tree and routing, the hand-off views (`make views`, listed in
 nothing to judge), and every own check passes on that layout. Release 1.1
 (the ID register as an engineering change) is signed off: its release run at
 commit `2aa6c07` gave SIGNOFF PASS for both configurations, and every own
-check passed on both layouts. Release 1.1c, the compact derivative, is built
-to GDS with its views, and its sign-off figures are in the release section.
+check passed on both layouts. Release 1.1c, the compact derivative, is
+signed off: its release run at commit `2531fe3` gave SIGNOFF PASS for all
+three configurations, and every own check passed on all three layouts.
 The target figures below the release section are those of release 1.0,
 sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
-
-* Release 1.1c: the release run (`make signoff SIGNOFF_ARGS=--release` from a
-  fresh clone, with the three sign-off runs) has not been made. Its layout
-  passed sign-off run 3 (SIGNOFF PASS, without the release bars), and `make
-  signoff`'s new steps were run once with a stand-in for the sign-off
-  command to follow their order and exit status, not for their verdicts.
 
 * The project's own equivalence job, as set up, decides neither release's
   routed netlist: on the routed 1.1 netlist against the patched RTL it ended
@@ -220,9 +220,11 @@ the three final layouts (`make checks`, `make eco-checks` and `make
 compact-checks`: scan shift, four-state reset, clock tree and cell mix
 targets, floorplan), the SRAM path tables (`make sram-paths`, `make
 eco-sram-paths`, `make compact-sram-paths`) and the long regression on the
-patched RTL (`make long`), and fails if any of them fails. The two sign-off runs side by
+patched RTL (`make long`), and fails if any of them fails. It took 2 h 52 min
+in the release run of 1.1c on 15 cores. The two sign-off runs side by
 side used up to 33 GB of memory together (sampled every 20 s in the
-release run of 1.1); a third sign-off run beside them was stopped by the
+release run of 1.1), and the machine had 37.4 GB in use at its peak in the
+release run of 1.1c (sampled every 60 s); a third sign-off run beside them was stopped by the
 system for want of memory. `make cases` regenerates the testbench's expected
 results from the reference model.
 
