@@ -354,3 +354,6 @@ least +19.2 ps at FF on 1.0 and on 1.1 (sram-5, sram-6), and +311.3 ps and
 passed its four runs (``long_workload`` at 4.0000 pairs per cycle and a
 label latency of 64.06 rows, ``long_label_wait``, ``long_stall``,
 ``long_framing``).
+
+CI (``.ci/run``) passed on a clean clone of commit caa0bcd, the commit that
+records this release run, with an empty HOME in 1,064 s.
