@@ -2,15 +2,17 @@ set flow_root [file dirname [file normalize [info script]]]
 source $flow_root/settings/platform.tcl
 
 # Settings by stage. Those of the release are in flow/settings; a derivative
-# names a folder of its own in FLOW_SETTINGS, whose file of the same name is
-# read after the release's and sets only what differs.
+# names folders of its own in FLOW_SETTINGS, whose files of the same name are
+# read after the release's, in the order given, and set only what differs.
 proc source_settings {name} {
   global flow_root
   uplevel #0 [list source $flow_root/settings/$name.tcl]
-  if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    set own [file join $::env(FLOW_SETTINGS) $name.tcl]
-    if {[file exists $own]} {
-      uplevel #0 [list source $own]
+  if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach folder $::env(FLOW_SETTINGS) {
+      set own [file join $folder $name.tcl]
+      if {[file exists $own]} {
+        uplevel #0 [list source $own]
+      }
     }
   }
 }

@@ -4,17 +4,17 @@ FLOW_SDC ?= build/synth/scu.sdc
 FLOW_SHIFT_SDC ?= constraints/scu_shift.sdc
 FLOW_THREADS ?= 8
 LAYOUT_IMAGE ?= doc/layout.png
-# a derivative's own settings, read after those of flow/settings
+# a derivative's own settings folders, read after flow/settings in this order
 FLOW_SETTINGS ?=
 FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
 
 # the settings files of a stage: the release's and the derivative's own
-settings = flow/settings/$(1).tcl $(if $(FLOW_SETTINGS),$(wildcard $(FLOW_SETTINGS)/$(1).tcl))
+settings = flow/settings/$(1).tcl $(foreach folder,$(FLOW_SETTINGS),$(wildcard $(folder)/$(1).tcl))
 
 include tools/pnr.mk
 include flow/sram_paths.mk
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS='$(FLOW_SETTINGS)' FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 
 .PHONY: floorplan scan-chains place cts grt route eco final gds layout-image check-floorplan views FORCE
@@ -41,7 +41,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) $(call settings,floorplan) $(call settings,scan)))
-$(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb $(call settings,scan)))
+$(eval $(call flow_stage,scan,$(FLOW_DIR)/floorplan.odb $(call settings,scan) flow/spares.tcl))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/scan.odb $(call settings,place) $(call settings,scan)))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb $(call settings,cts)))
 $(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb $(call settings,route)))
@@ -106,7 +106,7 @@ CHECK_DEF ?= $(FLOW_DIR)/place.def
 CHECK_KEEPOUT ?=
 
 check-floorplan: $(if $(filter $(FLOW_DIR)/place.def,$(CHECK_DEF)),$(FLOW_DIR)/place.odb)
-	CHECK_DEF=$(CHECK_DEF) FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_KEEPOUT="$(CHECK_KEEPOUT)" \
+	CHECK_DEF=$(CHECK_DEF) FLOW_SETTINGS='$(FLOW_SETTINGS)' CHECK_KEEPOUT="$(CHECK_KEEPOUT)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan$(CHECK_LOG_SUFFIX).log 2>&1; status=$$?; \
 	  grep -v "^\[INFO\|^read\|^pass  macro" $(FLOW_DIR)/check_floorplan$(CHECK_LOG_SUFFIX).log; exit $$status

@@ -54,6 +54,12 @@ puts "scan: $swapped flops swapped for scan flops, $inverted with an inverter on
 # first placement, for stitching by location
 global_placement -skip_io -density $scan_place_density
 
+# spare cell islands of a base that carries them, stitched like the rest
+if {$spare_islands} {
+  source [file join [file dirname [info script]] spares.tcl]
+  lappend scan_flops {*}$spare_flops
+}
+
 set domains [flop_domains]
 set chain_ranges [chain_ranges $domains]
 dict for {port range} $chain_ranges {
@@ -180,9 +186,9 @@ foreach entry $assignment {
 }
 close $chain_file
 
-# remove tie cells left without loads
+# remove tie cells left without loads, spares aside
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set output [$inst getFirstOutput]
     set net [$output getNet]
     if {$net eq "NULL"} {
