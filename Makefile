@@ -12,6 +12,9 @@ all: ci
 -include tests/long.mk
 -include eco/eco.mk
 -include flow/compact.mk
+-include flow/spares.mk
+-include eco/eco2.mk
+-include scripts/spares_reach.mk
 
 # expected results from the reference model
 cases:

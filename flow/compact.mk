@@ -25,7 +25,7 @@ RELEASE_DEFS ?= flow/release_defs.sha256
 .PHONY: check-release-defs check-release-defs-negative
 check-release-defs:
 	@sha256sum --check --strict $(RELEASE_DEFS) || { echo "check-release-defs: FAIL, a final DEF differs from its release build"; exit 1; }
-	@echo "check-release-defs: pass, both final DEFs equal their release builds"
+	@echo "check-release-defs: pass, every final DEF equals its release build"
 
 check-release-defs-negative:
 	@rm -rf $(BUILD)/release-defs-negative && mkdir -p $(BUILD)/release-defs-negative
