@@ -255,3 +255,68 @@ configuration.
      - moderate
      - The channel widths were chosen at the floorplan study by global-route overflow and placed timing: with a 10 um survivor channel the worst placed path was lane 0's traceback, and the chosen budget routes with no overflow.
      - ``compact:`` floorplan study (overflow by layer, placed timing per arrangement), ``scu-compact`` ``routing`` and ``drc``
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the compact derivative and makes a
+metal-only change with them, so its section of the plan was reviewed on its
+own from the requirements and that section alone. A run named ``spares:``
+is a target of the base's build (``make spares-<target>``), one named
+``eco2:`` a step of the change's build, and ``scu-spares`` and ``scu-eco2``
+name checks of their own sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A regular 20 um grid puts an island column in an 11 um statistics channel about half the time, and in an 8 um channel less often. The fakeram views block M1 to M4 over the 167 um macro column, so the logic of a missed channel cannot use the islands of the next one, and a change there routes about 100 um.
+     - serious
+     - Every macro channel and narrow row piece beside the keep-out gets its own line of islands at most 20 um apart, and the grid serves only the open areas. Reach is the M1 to M4 route distance around the blockages, at most 20 um from every row segment to an island of each kind.
+     - ``spares:reach`` on the base's layout; ``spares:reach-negative`` (one channel's islands removed, must fail); the base's layout picture with the islands marked
+   * - P2
+     - Incremental routing of a whole changed net (a new driver of ``ahb_hrdata[1]``, a new sink on ``ahb_hwrite``) rips up and redraws its M5 to M7 segments and changes held masks. A new V4 cut on an old M5 segment would pass a check that lists metal layers alone.
+     - moderate
+     - M5 to M9 and the cuts V4 to V9 are held. The existing wiring of a changed net stays on the held layers, old connections are cut in M1 to M4, and only the new pin connections are routed, on M1 to M4.
+     - ``scu-eco2`` ``frozen`` with M5 to M9 and V4 to V9 held
+   * - P3
+     - A later edit of the spare settings moves one island. make rebuilds the base, the change's frozen comparison starts from the rebuilt base and passes, and the 1.2 masks no longer fit wafers of the released base.
+     - moderate
+     - The base's final DEF SHA-256 is recorded at its release, and make compares it with those of 1.0, 1.1 and 1.1c before the change is built.
+     - ``check-release-defs`` with four entries, and ``check-release-defs-negative``
+   * - P4
+     - A later change uses a spare flip-flop, which then stays out of every chain while the scan check skips it by name.
+     - moderate
+     - Spare flip-flops are scan flip-flops without reset, stitched into the chains of their clock domain, and the scan check has no name exception.
+     - ``check-scan`` (chain check and shift simulation) on the base and on the 1.2 layout
+   * - P5
+     - A write to STATUS whose address phase is taken just before ``hrst_n`` asserts is held through the reset, and could complete with OKAY if the legality decision were cleared. A write to a read-only register in the first data cycle after each reset is not tested.
+     - moderate
+     - The interface document states that both end in ERROR with no register changed, and the 1.2 testbench patch tests them.
+     - ``eco/tb-1.2.patch`` on the patched RTL and on the 1.2 netlist
+   * - P6
+     - A goal of rerouted nets set from the bound patch alone misses the tie net of each island used and the nets that a hold buffer splits.
+     - moderate
+     - The goal counts the patch's nets, the tie net of each island that it uses, and two nets for each possible hold fix, from a hold estimate before routing.
+     - ``scu-eco2`` ``goals``
+   * - P7
+     - 80 islands of 14 cells are already 1,120 cells, and the second islands come on top.
+     - minor
+     - The plan's estimates count 80 to 100 islands with the second islands, as a share of the cells and cell area of the 1.1c layout, and the built counts replace them.
+     - ``spares:reach`` (counts of islands and spare cells)
+   * - P8
+     - The 1.2 patches stood in a folder of their own, while the RTL and test changes of an engineering change belong in ``eco/``.
+     - minor
+     - ``eco/rtl-1.2.patch`` and ``eco/tb-1.2.patch`` stand beside the 1.1 patches, which stay as released.
+     - ``scu-eco2`` ``lock`` (1.1 patches unchanged)
+   * - P9
+     - The run that must fail on a spare bound to the wrong net was taken for a test of sign-off's equivalence check.
+     - none
+     - None needed: the proof is the project's own equivalence run of the bound patch, as in release 1.1, and like every own check it must be seen to fail once.
+     - ``eco2:`` proof of the bound patch, and its negative run with a spare bound to the wrong net

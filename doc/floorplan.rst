@@ -355,3 +355,126 @@ placement analysis reads the VDD pins of the south macros higher than
 sign-off's, so the placed figures compare floorplans with each other and
 are not held to the limit. The grid is accepted on sign-off's analysis of
 the routed layout.
+
+Spare cells
+-----------
+
+The base of release 1.2 adds islands of spare cells to the compact layout,
+so that a later logic change can be made in the lower metal layers alone.
+Outline, macros, pins, channels and power grid are those of release 1.1c.
+The settings in ``flow/settings/spares``, read after the derivative's, place
+the islands, and the base is built in ``build/spares``.
+
+An island is 14 RVT cells in three stacked rows, 0.81 um tall, at most
+1.67 um wide and 1.24 um2 in area.
+
+=========================  ======  =====  ===  ==================================================
+cell                       role    count  row  use
+=========================  ======  =====  ===  ==================================================
+``SDFHx1_ASAP7_75t_R``     flop    1      1    a register of a later change, kept in a scan chain
+``TIELOx1_ASAP7_75t_R``    tielo   1      1    tie of the island's unused inputs, a constant 0
+``TIEHIx1_ASAP7_75t_R``    tiehi   1      1    a constant 1
+``XOR2xp5_ASAP7_75t_R``    xor     1      2    compare
+``AOI22xp5_ASAP7_75t_R``   aoi     1      2    select and decode terms
+``OAI22xp5_ASAP7_75t_R``   oai     1      2    select and decode terms
+``INVx2_ASAP7_75t_R``      inv0,   2      2    inversion, small repowering
+                           inv1
+``BUFx2_ASAP7_75t_R``      buf     1      3    repowering
+``HB1xp67_ASAP7_75t_R``    hold    1      3    hold repair on the change's nets
+``NAND2xp5_ASAP7_75t_R``   nand0,  2      3    general logic
+                           nand1
+``NOR2xp33_ASAP7_75t_R``   nor0,   2      3    general logic
+                           nor1
+=========================  ======  =====  ===  ==================================================
+
+Every spare is named ``spare_<island>_<role>``, with the island as a
+three-digit index and the role as in the table (``spare_012_nand1``). No
+other instance name begins with ``spare_``.
+
+Placement
+~~~~~~~~~
+
+The islands are placed by query from the placed macros, their halos, the
+keep-out's obstruction and its placement blockage, never from coordinates:
+
+* every channel, a gap narrower than 20 um between two routing blockages
+  (macros or the keep-out's obstruction) or between one and the core edge,
+  gets a line of islands along its middle, at most 20 um apart, wherever
+  an island fits across it after the halos;
+* the open areas get a staggered grid: rows of islands 20 um apart, islands
+  20 um apart in a row, and every second row shifted by 10 um. Grid points
+  that fall in a channel or on a placement blockage are dropped;
+* the regions of the register file (``u_regs``) and of the lane control
+  next to the south edge (``u_core_link``, the core side of the crossings)
+  get a second island at each grid point. Each region is the box that holds
+  the middle 90% of its module's cells after the first global placement;
+* every point of a row that the lines and the grid still leave farther than
+  17.5 um from an island, by a route around the routing blockages on a grid
+  of two rows, gets a fill island, the farthest point first, until none is
+  left. These points lie at the edges and corners of the open areas, where
+  grid points fall on a macro and are dropped.
+
+In the compact floorplan the channels are the statistics, label and
+survivor channels, the label column, and the row pieces east, north and
+south of the keep-out. The pixel column and the rows west of the keep-out
+are open areas, as are the bands under the label macros and between the
+survivor pairs. The back-to-back gaps hold no row and get no islands.
+
+Each island goes to the nearest free slot of three rows within 6 um of its
+point. Only taps, end caps and blockages are fixed at that stage, so an
+island normally stands within a few sites of its point.
+
+A grid alone would miss the narrow channels, and a channel without islands
+cannot borrow those of the next one. The fakeram views block M1 to M4 over
+the whole macro, so in those layers a channel's logic reaches the next
+channel only around the end of the macro column, which is up to 167 um long.
+
+Reach is the length of a Manhattan route in M1 to M4 around the macro
+outlines and the keep-out's obstruction, crossing placement halos where it
+must, from a point of a standard-cell row segment to the nearest spare of a
+given master. From every point of every row segment, the reach to each
+master must be at most 20 um. An island is centred on its point, so each
+of its cells lies within about 1.3 um of it. A channel 20 um wide leaves
+16 um of rows after the halos, and its farthest point is 8 um across and
+10 um along from an island of its line, about 19.3 um from every master.
+The pixel column, with one halo and 22 um of rows, would leave points
+21 um from a line before the island's own size, so it takes the grid. On
+the staggered grid the farthest point is 15 um from the nearest island (a
+square grid of the same pitch leaves 20 um), about 16.3 um from every
+master, which leaves room for an island that stands a few sites from its
+point. Next to a macro or the keep-out, where grid points are dropped,
+these bounds do not follow from the lines and the grid, so the fill islands
+close those gaps to 17.5 um, which leaves 2.5 um for the spread of the
+cells in an island and for the grid of the fill step. The reach report,
+with its own grid, judges the result.
+``make spares-reach`` reports the worst reach of each master and the counts
+of islands and spare cells on the base's layout, and ``make
+spares-reach-negative`` runs the same report on the layout with the islands
+of one channel removed, where it must fail.
+
+Ties, scan and fixing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to the island's tie-low net
+(``spare_<island>_low``), except the flip-flop's clock, scan enable and
+scan input. Every output is left open, except the flip-flop's QN, which
+carries its scan chain, and the tie-high output stays open until a change
+uses it. The islands are placed FIXED, and the combinational spares and the
+tie cells are dont_touch, so that repair neither resizes nor removes them.
+
+The spare flip-flop is the scan flip-flop without reset used everywhere
+else (SDFHx1), clocked by ``clk``, or by ``hclk`` in the register file's
+region, with its data input tied low. At a grid point of that region the
+first island's flip-flop takes ``hclk`` and the second's ``clk``, because
+the core side of the crossings shares the area. The spare flip-flops are
+not dont_touch, so the tree builder connects and balances them like any
+other sink, and each is stitched into a chain of its own clock domain
+(those on ``hclk`` into the ``hclk`` chain). No spare is then an unclocked
+or unconstrained endpoint, and a change that uses a spare flip-flop keeps
+full scan with no exception in the scan check.
+
+The islands are inserted in the scan stage, after its first global
+placement and before the chains are stitched, so the chain order, the
+scan-enable tree and the clock tree all include the spare flip-flops.
+Timing-driven placement and legalization then place the other cells
+around the fixed islands.

@@ -169,6 +169,9 @@ as NONSEQ). Reads and writes complete in their first data cycle with OKAY
 * a transfer whose size is not 32 bits, whose address is not word aligned,
   or whose address is not in the register map gets the two-cycle ERROR
   response and changes nothing;
+* from release 1.2, a write to a read-only register (STATUS, ID,
+  FRAMES<k>, LABELS<k>, STALLS<k> or ERRORS<k>) also gets the two-cycle
+  ERROR response and changes nothing;
 * a write of FRAME_HEIGHT takes one wait state, because its range check
   needs ``ahb_hwdata``, which arrives late in the data cycle; a value of bits
   6:0 outside 1 to 120 then gets ERROR and changes nothing (bits 31:7 are
@@ -176,8 +179,17 @@ as NONSEQ). Reads and writes complete in their first data cycle with OKAY
 * while the register file is in reset, a pending data phase is held with
   ``ahb_hreadyout`` low and is carried out once the reset ends.
 
-Writes to read-only registers are ignored with OKAY. A read in the cycle
-after a write to the same register returns the new value.
+A read in the cycle after a write to the same register returns the new
+value. Up to release 1.1c, and in the spare-cell base of release 1.2, which
+has the logic of 1.1c, writes to the 18 read-only registers are ignored with
+OKAY.
+
+In release 1.2 the ERROR response to a write to a read-only register does
+not depend on the resets. A write whose data phase is held through the
+fabric reset (for example a write to STATUS whose address phase is taken in
+the cycle before ``hrst_n`` asserts) completes with ERROR once the reset
+ends, and a write in the first data cycle after ``hrst_n`` or ``rst_n``
+ends gets ERROR as well. Neither changes a register.
 
 Scan (south edge)
 -----------------
@@ -212,7 +224,7 @@ offset     name             type  fields
 0x014      SEAM_WEIGHTS     RW    [7:0] step penalty Ws, reset 32; [15:8] temporal weight Wt, reset 4
 0x018      MOTION_THRESH    RW    [7:0] mean threshold Tm, reset 4; [13:8] spread threshold Ts, reset 3
 0x01C      HYSTERESIS       RW    [2:0] motion set count Hs, reset 2; [6:4] motion clear count Hc, reset 3; [10:8] label count Hl, reset 2
-0x020      ID               RO    [7:0] minor revision, 1; [15:8] major revision, 1; [23:16] SEAM_POSITIONS of the build, 32; [27:24] lanes, 4
+0x020      ID               RO    [7:0] minor revision, 1 (2 from release 1.2); [15:8] major revision, 1; [23:16] SEAM_POSITIONS of the build, 32; [27:24] lanes, 4
 0x100+16k  FRAMES<k>        RO    frames of lane *k* taken complete
 0x104+16k  LABELS<k>        RO    labels of lane *k* sent
 0x108+16k  STALLS<k>        RO    cycles of lane *k* with ``pix<k>_valid`` high and ``pix<k>_ready`` low
@@ -286,12 +298,20 @@ Identification
 Driver and blender set-up software reads ID to identify the build. A label
 runs from 0 to SEAM_POSITIONS - 1, and SEAM_POSITIONS ranges from 32 to 64
 across derivatives of the block, while the revision changes with each
-engineering change. The build with SEAM_POSITIONS = 32 reads 0x04200101.
+engineering change. The builds with SEAM_POSITIONS = 32 read as follows.
+
+=====================================  ==============
+release                                ID
+=====================================  ==============
+1.1, 1.1c and the base of 1.2          0x04200101
+1.2                                    0x04200102
+=====================================  ==============
 
 ID is a constant. It has no reset and does not depend on the core, so a read
 in the first data cycle after the fabric reset ends returns it, as does a read
 during or after a core reset or while ``clk`` is stopped. A data phase that is
 pending during the fabric reset is held and then completed as for every
-register. Like other writes to read-only registers, a write to ID is ignored
-with OKAY. It changes no other register, so ENABLE keeps its value and the next
-COMMIT starts no lane because of it.
+register. A write to ID changes no register, so ENABLE keeps its value and
+the next COMMIT starts no lane because of it. Like every write to a
+read-only register, it is ignored with OKAY up to release 1.1c and ends in
+ERROR in release 1.2.

@@ -436,3 +436,139 @@ netlist and SPEF are rebuilt and never committed. Its risks are routing congesti
 and around the keep-out, the pixel-to-statistics paths of lanes 0 and 3 that
 set the worst slack of 1.0, and IR drop, because the same power is drawn
 from a smaller area.
+
+Release 1.2: spare cells and a metal-only change
+------------------------------------------------
+
+Releases 1.0 to 1.1c carry no spare cells, so every logic change to them
+needs a new layout from the base layers up. Release 1.2 gives the compact
+derivative a base with spare cells and then makes one change on that base
+in the lower metal layers alone, so that it costs only the masks of the
+layers it touches. The base and the change are signed off separately.
+
+Base with spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The base has the logic of release 1.1c (``rtl/`` with ``eco/rtl.patch``,
+ID 0x04200101) and its netlist, outline, floorplan, power grid and
+settings, and adds islands of spare cells. An island holds 14 RVT cells:
+inverters, a buffer, a hold buffer, two-input NAND and NOR gates, AOI22,
+OAI22, a two-input XOR, a scan flip-flop and a tie-high and a tie-low cell.
+The base is a build of its own, with ``flow/settings/spares`` read after
+``flow/settings/compact`` and the build folder ``build/spares``, so the
+final DEFs of 1.0, 1.1 and 1.1c stay those of their release builds.
+
+Islands are placed by query from the placed macros, their halos and the
+keep-out's blockage. Every macro channel and every narrow row piece beside
+the keep-out gets a line of islands of its own, and the open areas get a
+staggered grid, with a second island at each grid point in the register
+file's region and in the lane control next to the south edge, where the
+changes so far have landed. Every standard-cell row segment must reach an
+island of each kind within 20 um. The island, the placement rule and the
+measure of reach are given in the floorplan document.
+
+==============================  ==============================================================
+item                            estimate for the base
+==============================  ==============================================================
+islands                         about 80 to 100, second islands included
+spare cells                     1,100 to 1,400, 1.2 to 1.5% of the 90,797 cells of the 1.1c
+                                layout
+spare cell area                 about 0.8% of the cell area of the 1.1c layout, so the
+                                utilization rises by about 0.2% of the core
+die                             that of release 1.1c
+every other item                as release 1.1c
+==============================  ==============================================================
+
+These figures are estimates. The built counts come from the reach report on
+the base's layout (``make spares-reach``). The base's final DEF is the start
+of every metal-only change made on it, so its SHA-256 is recorded at its
+release, and ``make check-release-defs`` compares the final DEFs of 1.0,
+1.1, 1.1c and the base with their release builds before the change is
+built.
+
+The change
+~~~~~~~~~~
+
+Release 1.2 changes the register file on ``hclk``:
+
+==============================  =========================  ======================================
+item                            1.1, 1.1c and the base     1.2
+==============================  =========================  ======================================
+write to a read-only register   ignored with OKAY          two-cycle ERROR response, no register
+                                                           changed
+ID                              0x04200101                 0x04200102 (minor revision 2)
+==============================  =========================  ======================================
+
+The read-only registers are STATUS, ID, FRAMES<k>, LABELS<k>, STALLS<k> and
+ERRORS<k>, 18 in all.
+
+Driver software must see a write to a read-only register as a bus error,
+so that a wrong register map is caught in bring-up instead of being
+ignored. Everything else at the ports stays as it is, as the interface
+document states. The read-only test is made in the address phase from
+``ahb_hwrite`` and the decoded address, beside the size, alignment and map
+checks, so it joins the decision that already drives the ERROR response and
+adds no flip-flop. The two ID bits that change are constants that synthesis
+has folded into the read data select, so they too are made from spare gates
+and tie cells.
+
+===================================  ==============================
+layers                               in release 1.2
+===================================  ==============================
+M1 to M4, V1 to V3                   changed
+M5 to M9, V4 to V9                   held
+every base layer                     held
+===================================  ==============================
+
+No cell is added, removed, resized or moved, and the fill stays as it is.
+Only the inputs of the spares that the change uses move from their tie to
+functional nets. Base gates that the change cuts out stay in place, with
+their inputs left where the change leaves them or moved onto a tie.
+Incremental routing of a whole changed net would rip up and redraw its M5
+to M7 segments, so the existing wiring of every changed net stays as it is
+on the held layers, its old connections are cut in M1 to M4, and only the
+new pin connections are routed, on M1 to M4.
+
+The change is found and made on the base's final database as follows:
+
+#. ``eco/rtl-1.2.patch`` is applied after ``eco/rtl.patch`` to a copy of
+   ``rtl/``, and the result is synthesized with the settings of release 1.0.
+   Equivalence judges the change against that netlist.
+#. The cones that differ from the base netlist are synthesized again onto
+   the spare kinds alone, and each new gate is bound to a free spare of its
+   kind, nearest first, so that the nets stay short and local.
+#. The project's own equivalence run proves the base netlist with the bound
+   patch equal to the patched netlist. It must be seen to fail once on a
+   spare bound to the wrong net.
+#. Hold on the changed nets is estimated before routing and repaired with
+   spare buffers and hold buffers only.
+#. The new connections are routed, the layout is extracted, and the GDS,
+   the picture ``doc/layout-1.2.png`` and the hand-off views are written.
+
+The testbench change is ``eco/tb-1.2.patch``, applied after ``eco/tb.patch``
+to a copy of ``tb/``. It runs on the patched RTL and on the 1.2 netlist.
+
+Sign-off
+~~~~~~~~
+
+Release 1.2 adds two sign-off configurations. Both include the locked
+limits of the block and of the derivative unchanged.
+
+================  ===========================  =============================  ===================
+configuration     file                         design                         views
+================  ===========================  =============================  ===================
+``scu-spares``    ``signoff/scu_spares.toml``  the base: logic of 1.1c with   ``views-1.2-base/``
+                                               the spare islands
+``scu-eco2``      ``signoff/scu_eco2.toml``    the change on the base's       ``views-1.2/``
+                                               final database
+================  ===========================  =============================  ===================
+
+The ``[frozen]`` table of ``scu-eco2`` starts from the base's final
+database and keeps the base layers, the ports, pin shapes and pin order,
+the outline and the clock tree, with M5 to M9 and V4 to V9 held. Its goals
+are set from the bound patch and its hold estimate before the layout is
+built: no cell added, removed, resized or moved, and at most as many
+rerouted nets as the patch has, plus the tie net of each island that it
+uses, plus two for each possible hold fix. ``make signoff`` builds and
+signs off 1.0, the 1.1 change, the 1.1c derivative, the base and the 1.2
+change.
