@@ -75,41 +75,66 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/place.def
 
 # the whole block from a clean checkout to GDS, the layout picture and the
-# hand-off views, then release 1.1 as an engineering change on that layout
-# and release 1.1c, the same logic on the compact outline. Both release
-# DEFs are compared with their release builds. The three sign-off runs go
-# two side by side, the third once one of them has ended, each in its own
-# folder. Then the own checks on the three final layouts, their SRAM path
-# tables and the long regression on the patched rtl. Every step runs even
-# when one before it failed, and the target fails at the end if any did.
+# hand-off views, then release 1.1 as an engineering change on that layout,
+# release 1.1c, the same logic on the compact outline, and the release 1.2
+# base with spare cells. The final DEFs of 1.0, 1.1, 1.1c and the base are
+# compared with their release builds before the metal-only change of 1.2 is
+# built on the base. The five sign-off runs go two side by side, the next
+# once one of them has ended, each in its own folder. Then the own checks on
+# the five final layouts, their SRAM path tables and the long regression on
+# the rtl of 1.0, 1.1 and 1.2. Every step runs even when one before it
+# failed, and the target fails at the end if any did.
 # SIGNOFF_ARGS passes options to every sign-off run, for example --release,
 # and ECO_SIGNOFF_ARGS to that of release 1.1 alone, for example --record.
+SPARES_CONFIG := signoff/scu_spares.toml
+ECO2_CONFIG := signoff/scu_eco2.toml
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(COMPACT_CONFIG) $(SPARES_CONFIG) $(ECO2_CONFIG)
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= -j 7
+SIGNOFF_SIDE_BY_SIDE = 2
 
-signoff: synth final gds layout-image views eco-build compact-build
+signoff: synth final gds layout-image views eco-build compact-build spares-build
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	$(MAKE) --no-print-directory check-release-defs-negative || status=1; \
-	echo "sign-off of $(CONFIG), $(ECO_CONFIG) and $(COMPACT_CONFIG), logs in $(BUILD)/signoff-*.log"; \
-	signoff run $(CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-scu.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) > $(BUILD)/signoff-scu-eco1.log 2>&1 & change=$$!; \
-	wait -n -p first $$base $$change || status=1; \
-	signoff run $(COMPACT_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-scu-compact.log 2>&1 & compact=$$!; \
-	if [ "$$first" = "$$base" ]; then wait $$change || status=1; else wait $$base || status=1; fi; \
-	wait $$compact || status=1; \
-	cat $(BUILD)/signoff-scu.log $(BUILD)/signoff-scu-eco1.log $(BUILD)/signoff-scu-compact.log; \
+	if [ $$status -eq 0 ]; then $(MAKE) eco2-build || status=1; \
+	else echo "make signoff: release 1.2 is not built on a base that differs from its release build"; status=1; fi; \
+	echo "sign-off of $(SIGNOFF_CONFIGS), logs in $(BUILD)/signoff-*.log"; \
+	running=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if [ $$running -ge $(SIGNOFF_SIDE_BY_SIDE) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  name=$$(basename $$config .toml | tr _ -); \
+	  extra=$$([ "$$config" = "$(ECO_CONFIG)" ] && echo "$(ECO_SIGNOFF_ARGS)"); \
+	  signoff run $$config $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$extra > $(BUILD)/signoff-$$name.log 2>&1 & \
+	  running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(BUILD)/signoff-$$(basename $$config .toml | tr _ -).log; done; \
 	$(MAKE) -k checks CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k compact-checks || status=1; \
+	$(MAKE) -k spares-checks || status=1; \
+	$(MAKE) -k eco2-checks || status=1; \
+	$(MAKE) spares-reach || status=1; \
 	$(MAKE) sram-paths || status=1; \
 	$(MAKE) eco-sram-paths || status=1; \
 	$(MAKE) compact-sram-paths || status=1; \
+	$(MAKE) spares-sram-paths || status=1; \
+	$(MAKE) eco2-sram-paths || status=1; \
+	$(MAKE) long || status=1; \
 	$(MAKE) long LONG_DIR=$(BUILD)/long-eco1 LONG_RTL="$(ECO_RTL_FILES)" LONG_CASES=$(ECO_DIR)/tests/cases \
 	  LONG_BENCH="$(addprefix $(ECO_DIR)/,$(LONG_BENCH))" || status=1; \
+	$(MAKE) long LONG_DIR=$(BUILD)/long-eco2 LONG_RTL="$(ECO2_RTL_FILES)" LONG_CASES=$(ECO2_DIR)/tests/cases \
+	  LONG_BENCH="$(addprefix $(ECO2_DIR)/,$(LONG_BENCH))" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
+
+# one sign-off configuration while working, in its usual folder, for
+# example make signoff-one NAME=scu_spares
+.PHONY: signoff-one
+signoff-one:
+	signoff run signoff/$(NAME).toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 checks: check-scan check-xprop check-targets check-floorplan
 

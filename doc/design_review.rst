@@ -320,3 +320,62 @@ name checks of their own sign-off configurations.
      - none
      - None needed: the proof is the project's own equivalence run of the bound patch, as in release 1.1, and like every own check it must be seen to fail once.
      - ``eco2:`` proof of the bound patch, and its negative run with a spare bound to the wrong net
+
+A second reviewer, given only the requirements and the written release 1.2
+sections of the plan, floorplan and interface documents, worked the cases
+below through them. Those that held are listed with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P10
+     - The fabric reset acts two ``hclk`` edges after ``hrst_n`` falls. A write to STATUS whose address phase is taken in the cycle before ``hrst_n`` asserts has already finished both ERROR cycles when it acts, so it is never held, and a write held through the reset is not the case that the interface document names.
+     - moderate
+     - The interface document states the held case as an address phase taken at the edge at which the fabric reset takes effect, held with OKAY wait states and then ended with ERROR, and states that a started ERROR response always finishes in its next cycle.
+     - ``eco/tb-1.2.patch`` on the patched RTL and on the 1.2 netlist
+   * - P11
+     - An island may stand up to 6 um from its point when it looks for a free slot, while the bounds of a channel line or the grid leave under 1 um. A line island 6 um along its channel opens a gap of 26 um, and its farthest point is about 22 um away.
+     - moderate
+     - The fill step measures reach from where the islands stand, after each has found its slot, and adds islands until every row point is within 17.5 um on its grid.
+     - ``spares:reach`` on the base's final layout
+   * - P12
+     - The line and grid bounds do not hold next to a macro, in a column with one halo or in the pixel column, where the grid alone leaves up to 23 um, so the plan's 80 to 100 islands had no basis.
+     - minor
+     - Fill islands close those gaps, and the built count replaces the estimate.
+     - ``spares:reach`` (counts of islands and spare cells)
+   * - P13
+     - A hold fix with a buffer from an island that the patch does not use changes three nets (the split net, the buffer's output and that island's tie net), where the goal allows two.
+     - moderate
+     - The goal counts the tie net of every island that the patch or a hold fix uses, and two nets for each hold cell. Inputs of base gates that the patch cuts out are never moved.
+     - ``scu-eco2`` ``goals`` and ``frozen``
+   * - P14
+     - The plan says what must be routed but not how, and the flow's incremental routing redraws every changed net whole.
+     - moderate
+     - Each new connection is routed on M1 to M4 as a temporary net from the spare's pin to a point already on its net, with every other wire held, and merged into its net afterwards.
+     - ``scu-eco2`` ``frozen``, ``drc``, ``lvs`` and ``antenna``
+   * - P15
+     - Compared by structure, every cone that the base's repair touched differs from a fresh synthesis.
+     - moderate
+     - The changed endpoints are found by function, by simulating the base netlist and the resynthesized netlist on the same values of their common leaves and proving the patched cones, never by structure. The base's logic is the netlist synthesized with the 1.0 settings, as the resynthesized one is.
+     - ``eco2:`` patch report (changed endpoints) and its proof
+   * - P16
+     - A negative run that binds a spare to some other net may pick an equivalent one and pass, and a proof run before the hold fixes does not judge the final patch.
+     - minor
+     - The negative run must end in a counterexample, and the proof is run on the bound patch with its hold fixes.
+     - ``eco2:`` proof of the bound patch and its negative run
+   * - P17
+     - The interface document said the 18 read-only registers were written with OKAY up to release 1.1c, but in release 1.0 address 0x020 is unmapped and a write to it gets ERROR.
+     - minor
+     - The sentence names releases 1.1, 1.1c and the base.
+     - ``scu`` ``bench`` (the register test writes 0x020 as unmapped)
+   * - P18
+     - The clock of a spare flip-flop of a fill or channel island inside the register file's region, and of one where the two regions overlap, was not stated.
+     - minor
+     - Every island whose flip-flop stands in the register file's region takes ``hclk``, except the second islands, which take ``clk``.
+     - ``check-scan`` on the base (the ``hclk`` chain holds those spare flip-flops)

@@ -443,8 +443,9 @@ the staggered grid the farthest point is 15 um from the nearest island (a
 square grid of the same pitch leaves 20 um), about 16.3 um from every
 master, which leaves room for an island that stands a few sites from its
 point. Next to a macro or the keep-out, where grid points are dropped,
-these bounds do not follow from the lines and the grid, so the fill islands
-close those gaps to 17.5 um, which leaves 2.5 um for the spread of the
+and where an island stands a few um from its point after looking for a
+free slot, these bounds do not follow from the lines and the grid. The fill
+step measures from where the islands stand and closes those gaps to 17.5 um, which leaves 2.5 um for the spread of the
 cells in an island and for the grid of the fill step. The reach report,
 with its own grid, judges the result.
 ``make spares-reach`` reports the worst reach of each master and the counts
@@ -464,9 +465,10 @@ tie cells are dont_touch, so that repair neither resizes nor removes them.
 
 The spare flip-flop is the scan flip-flop without reset used everywhere
 else (SDFHx1), clocked by ``clk``, or by ``hclk`` in the register file's
-region, with its data input tied low. At a grid point of that region the
-first island's flip-flop takes ``hclk`` and the second's ``clk``, because
-the core side of the crossings shares the area. The spare flip-flops are
+region, with its data input tied low. Every island whose flip-flop stands in
+that region takes ``hclk`` (grid, channel and fill islands alike), except
+the second islands, whose flip-flops take ``clk``, because the core side of
+the crossings shares the area. The spare flip-flops are
 not dont_touch, so the tree builder connects and balances them like any
 other sink, and each is stitched into a chain of its own clock domain
 (those on ``hclk`` into the ``hclk`` chain). No spare is then an unclocked

@@ -180,16 +180,20 @@ as NONSEQ). Reads and writes complete in their first data cycle with OKAY
   ``ahb_hreadyout`` low and is carried out once the reset ends.
 
 A read in the cycle after a write to the same register returns the new
-value. Up to release 1.1c, and in the spare-cell base of release 1.2, which
-has the logic of 1.1c, writes to the 18 read-only registers are ignored with
-OKAY.
+value. In releases 1.1 and 1.1c, and in the spare-cell base of release 1.2,
+which has the logic of 1.1c, writes to the 18 read-only registers are
+ignored with OKAY. In release 1.0 address 0x020 is unmapped, so a write
+there gets ERROR, and a write to one of the other 17 is ignored with OKAY.
 
 In release 1.2 the ERROR response to a write to a read-only register does
-not depend on the resets. A write whose data phase is held through the
-fabric reset (for example a write to STATUS whose address phase is taken in
-the cycle before ``hrst_n`` asserts) completes with ERROR once the reset
-ends, and a write in the first data cycle after ``hrst_n`` or ``rst_n``
-ends gets ERROR as well. Neither changes a register.
+not depend on the resets. The fabric reset takes effect two ``hclk`` edges
+after ``hrst_n`` falls. A write whose address phase is taken at that edge
+(to STATUS, for example) is held with ``ahb_hreadyout`` low and OKAY through
+the reset and completes with ERROR once the reset ends. A write taken
+earlier has started its ERROR response before the reset takes effect, and a
+started ERROR response always finishes in its next cycle. A write in the
+first data cycle after ``hrst_n`` or ``rst_n`` ends gets ERROR as well. None
+of these changes a register.
 
 Scan (south edge)
 -----------------
@@ -313,5 +317,5 @@ during or after a core reset or while ``clk`` is stopped. A data phase that is
 pending during the fabric reset is held and then completed as for every
 register. A write to ID changes no register, so ENABLE keeps its value and
 the next COMMIT starts no lane because of it. Like every write to a
-read-only register, it is ignored with OKAY up to release 1.1c and ends in
+read-only register, it is ignored with OKAY in releases 1.1 and 1.1c and ends in
 ERROR in release 1.2.
