@@ -390,6 +390,119 @@ The patched bench runs on the patched RTL in sign-off configuration
 ``make ci``; ``make signoff`` runs the long regression on the patched RTL.
 Figures are in the release 1.1 record (``runs/eco-1.1.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 refuses writes to the 18 read-only registers with the two-cycle
+ERROR response and reads ID as 0x04200102 (interface document, AHB-Lite
+slave and Registers). Its bench is that of release 1.1 with the patch
+``eco/tb-1.2.patch`` applied after ``eco/tb.patch`` to the copies in
+``build/eco2/`` (``make eco2-sources``), which also applies
+``eco/rtl-1.2.patch`` to the RTL there. Every run of release 1.1 stays and
+expects ID 0x04200102. The monitor now also counts the wait cycles with
+``ahb_hresp`` high, so a two-cycle ERROR can be told from a data phase that
+was held through a reset and then refused. The sign-off bench takes at most
+twelve runs, so the register checks below are part of the registers run and
+``edge_stripes`` is the twelfth run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - writes to read-only registers
+     - after the frame of the registers run, with ENABLE at 0x5 and the
+       counters holding their counts, each of STATUS, ID and the 16 counters
+       is written with all ones and with zeros; each write gets ERROR in
+       exactly two cycles, and a read of the same register, of ENABLE and of
+       STATUS queued right behind it complete with OKAY and no wait state and
+       return the values from before; every register, counters and STATUS
+       included, then reads as before, and a COMMIT leaves STATUS.ACTIVE at
+       0x5
+   * - write held over the fabric reset
+     - a write to STATUS is queued and ``hrst_n`` falls 0, 1, 2 or 3
+       ``hclk`` edges later. Every write ends in ERROR with ``ahb_hresp``
+       high in its last wait cycle only, and exactly one of the four (the
+       write whose address phase is taken at the last edge before the
+       register file's reset acts) is held through the reset. The ID read
+       behind it returns the value, the registers read their reset values
+       and the counters are unchanged
+   * - writes as each reset ends
+     - a write to ID and a write to a counter, in either order, with the
+       first address phase taken in the last cycle of the register file's
+       reset or in the first or second cycle after it, both get ERROR and an
+       ENABLE read behind them gets OKAY with 0; the same after ``rst_n``,
+       where both ERROR responses take exactly two cycles and the counters
+       read 0
+   * - changed expectations
+     - the registers run expected OKAY for its writes of all ones to STATUS
+       and to every counter and for its write to ID; these now expect ERROR
+       and still check that the counters read 0 and that the write to ID
+       starts no configuration transfer
+
+The two reset cases are those of finding P5 of the design review. The
+interface document's example, a write to STATUS whose address phase is taken
+in the cycle before ``hrst_n`` falls, is the case with the pin falling 2
+edges later. Its ERROR response ends before the two synchronizer stages let
+the reset act, and the ID read behind it is the one that is held.
+
+The new run ``edge_stripes`` (``+test=edge_stripes +seed=13``) runs three
+frames of 36 rows on every lane of scene seed 32, with random gaps and
+``label_ready`` on lanes 1 to 3 as in ``edge_weights``. Its scene is the test
+scene with both views' luma replaced inside the corridor by stripes one
+column wide. The generator writes the two contrasts into word 15 of the
+expected-results file, bits 9:0 high and bits 19:10 low, and a file with 0
+there has no stripes:
+
+.. code-block:: text
+
+   if |c - x0| < 64:  ya = yb = 300 + (c & 1) * ((c < x0) == (f even) ? high : low)
+
+With high 344 and low 24 the edge strength is 344 on one side of the corridor
+centre and 24 on the other. A strength from 342 to 682 sets bit 10 of its
+product with a top edge-weight digit of 3 (bits 7:6). With an edge weight of
+192 to 195 the high side scores 255, and 8 to 24 if that bit is lost, while
+the low side scores 72 or 73. The seam thus takes the low side, and takes the
+high side if the bit is lost. The generator draws each frame's configuration
+with an edge weight of 192 to 195 and keeps it only when, by the model with
+that bit taken out of the weighted sum, every lane's labels change in 12 rows
+or more. It draws 192, 194 and 192, and 35 or 36 of the 36 rows of every lane
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``signoff run signoff/scu_eco2.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items; the twelve runs took 44.3 s of processor
+       time with the machine under a load of about 8, with 1.3 s for
+       edge_stripes and 0.7 s for registers (previous_frame took 13.8 s,
+       against 9.7 s idle). The bench's budget of 40 s was not checked on an
+       idle machine
+   * - the same with ``mutants``
+     - PASS, 30 of 30 caught over all modules (2 equivalent) and 18 of 20 in
+       control logic. The edge-product mutant (survivor 29 of 1.0 and 1.1,
+       number 30 in this draw) is caught by edge_stripes. Survivors 102 and
+       107 stay, as read in ``runs/mutants-reading.rst``
+   * - the 1.2 bench on the 1.1 RTL
+     - FAIL, every run with ``ID reads 0x04200101, expected 0x04200102``
+   * - the 1.2 bench on the 1.1 RTL with only the ID changed
+     - FAIL, registers only, with ``read-only: write of 0x00000008 with size
+       2 got OKAY, expected ERROR``
+
+The two runs on the 1.1 RTL used sign-off configurations of their own, with
+the RTL and the patched bench copied outside the project. The reset cases
+were also seen to fail in the simulator on two copies of the 1.2 RTL. With
+the data phase's legality reset to legal during the fabric reset, registers
+failed at the held write to STATUS (OKAY after 9 wait states). With the
+data phase dropped during the reset, it failed at the write to ID as the
+reset ends. A copy with bit 10 of the top edge digit product held at 0 in
+every lane passed edge_weights and failed edge_stripes at lane 0, label 1.
+None of these copies is kept.
+
 Not covered
 -----------
 

@@ -66,7 +66,8 @@
       "+test=commit +seed=8 +cases=build/eco2/tests/cases",
       "+test=registers +seed=9 +cases=build/eco2/tests/cases",
       "+test=previous_frame +seed=10 +cases=build/eco2/tests/cases +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=edge_weights +seed=11 +cases=build/eco2/tests/cases"
+      "+test=edge_weights +seed=11 +cases=build/eco2/tests/cases",
+      "+test=edge_stripes +seed=13 +cases=build/eco2/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
