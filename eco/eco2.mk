@@ -35,3 +35,6 @@ ifneq ($(SYNTH_DIR),$(ECO2_DIR)/synth)
 $(ECO2_DIR)/synth/scu.v: $(ECO2_DIR)/rtl/scu_regs.sv FORCE
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_DIR)/synth RTL_FILES="$(ECO2_RTL_FILES)"
 endif
+
+-include eco/eco2_layout.mk
+-include eco/eco2_patch.mk

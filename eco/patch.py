@@ -321,6 +321,415 @@ def endpoints(netlist):
     return points
 
 
+def read_designs(liberty_paths, routed_path, resynthesized_path):
+    """Liberty models, their functions and both netlists."""
+    library = read_liberty(liberty_paths)
+    functions = function_table(library)
+    routed = Netlist(routed_path, library)
+    new = Netlist(resynthesized_path, library)
+    for netlist, label in ((routed, "routed"), (new, "resynthesized")):
+        unknown = sorted(set(m for m in netlist.cells.values() if m not in library and not m.startswith("fakeram")))
+        if unknown:
+            sys.exit("patch: %s netlist has cells without a liberty model: %s" % (label, " ".join(unknown[:10])))
+    return library, functions, routed, new
+
+
+def compare_endpoints(routed, new, functions, held, inserted_ports):
+    """Both netlists simulated on the same leaves, and the endpoints that differ."""
+    routed_sim = Simulator(routed, functions, held)
+    new_sim = Simulator(new, functions, held)
+    new_sim.cache = routed_sim.cache
+
+    routed_points = endpoints(routed)
+    new_points = endpoints(new)
+    missing = sorted(set(new_points) - set(routed_points))
+    if missing:
+        sys.exit("patch: endpoints of the resynthesized netlist missing in the routed one: %s" % " ".join(missing[:10]))
+
+    inserted = tuple("port:%s[" % port for port in inserted_ports) + tuple("port:%s" % port for port in inserted_ports)
+    for points in (routed_points, new_points):
+        for point in [p for p in points if p.startswith(inserted)]:
+            del points[point]
+
+    changed = []
+    for point in sorted(new_points):
+        if not np.array_equal(new_sim.net(new_points[point]), routed_sim.net(routed_points[point])):
+            changed.append(point)
+    return routed_sim, new_sim, routed_points, new_points, changed
+
+
+ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
+
+# master, function of (point, other), care set, wanted other; None: not possible
+POINT_GATES = (
+    ("AND2x2_ASAP7_75t_R", lambda o, t: (o, t) if not (t & ~o).any() else None),
+    ("OR2x2_ASAP7_75t_R", lambda o, t: (~o, t) if not (~t & o).any() else None),
+    ("NAND2x1_ASAP7_75t_R", lambda o, t: (o, ~t) if not (~t & ~o).any() else None),
+    ("NOR2x1_ASAP7_75t_R", lambda o, t: (~o, ~t) if not (t & o).any() else None),
+    ("XOR2x1_ASAP7_75t_R", lambda o, t: (ONES, o ^ t)),
+    ("XNOR2x1_ASAP7_75t_R", lambda o, t: (ONES, ~(o ^ t))),
+)
+
+# A point's gate and the gate of a pair of nets merge into one cell where
+# the library has it. The gates are of the stronger sizes, since a point is
+# often a long net, such as one to an output buffer at the edge.
+MERGED_GATES = {
+    ("AND2x2_ASAP7_75t_R", "and"): ("AND3x2_ASAP7_75t_R", ("A", "B", "C")),
+    ("AND2x2_ASAP7_75t_R", "or"): ("OA21x2_ASAP7_75t_R", ("B", "A1", "A2")),
+    ("OR2x2_ASAP7_75t_R", "and"): ("AO21x2_ASAP7_75t_R", ("B", "A1", "A2")),
+    ("OR2x2_ASAP7_75t_R", "or"): ("OR3x2_ASAP7_75t_R", ("A", "B", "C")),
+    ("NAND2x1_ASAP7_75t_R", "and"): ("NAND3x1_ASAP7_75t_R", ("A", "B", "C")),
+    ("NAND2x1_ASAP7_75t_R", "or"): ("OAI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
+    ("NOR2x1_ASAP7_75t_R", "and"): ("AOI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
+    ("NOR2x1_ASAP7_75t_R", "or"): ("NOR3x1_ASAP7_75t_R", ("A", "B", "C")),
+}
+
+PAIR_GATES = (
+    ("and", "AND2x2_ASAP7_75t_R", lambda a, b: a & b),
+    ("or", "OR2x2_ASAP7_75t_R", lambda a, b: a | b),
+    ("nand", "NAND2x1_ASAP7_75t_R", lambda a, b: ~(a & b)),
+    ("nor", "NOR2x1_ASAP7_75t_R", lambda a, b: ~(a | b)),
+    ("xor", "XOR2x1_ASAP7_75t_R", lambda a, b: a ^ b),
+    ("xnor", "XNOR2x1_ASAP7_75t_R", lambda a, b: ~(a ^ b)),
+)
+
+
+def matching_rows(matrix, care, wanted):
+    head = slice(0, 8)
+    rows = np.nonzero(np.all((matrix[:, head] & care[head]) == (wanted[head] & care[head]), axis=1))[0]
+    return [int(r) for r in rows if np.array_equal(matrix[r] & care, wanted & care)]
+
+
+class PatchBuilder:
+    """New cells that give the rectification points their new functions.
+
+    Cells are generic library cells named PREFIX_cell_N, driving
+    PREFIX_net_N, and read existing routed nets wherever one has the
+    function wanted.
+    """
+
+    def __init__(self, routed, new, library, routed_sim, new_sim, substitutions, hold, places, prefix="eco1",
+                 excluded=()):
+        self.routed = routed
+        self.new = new
+        self.library = library
+        self.routed_sim = routed_sim
+        self.new_sim = new_sim
+        self.places = places
+        self.prefix = prefix
+        self.new_cells = []
+        self.new_nets = []
+        self.connections = []
+        self.built = {}
+        self.count = 0
+
+        overridden = set()
+        for point_net, _ in substitutions:
+            overridden |= fanout_nets(routed, point_net)
+        excluded = set(excluded)
+
+        # routed nets by function, for reuse, leaving out those behind a
+        # rectification point, whose function the patch changes
+        self.by_function = {}
+        for net in list(routed.driver):
+            if routed.driver[net][0] == "<port>" and net in hold:
+                continue
+            if net in overridden or net in excluded:
+                continue
+            value = routed_sim.net(net)
+            self.by_function.setdefault(value.tobytes(), net)
+
+        # nor a net that a held input reaches, such as the scan enable's
+        # tree, whose function the simulation sees only in one mode
+        forbidden = set(hold) | excluded
+        for port in hold:
+            forbidden |= fanout_nets(routed, port)
+        for point_net, _ in substitutions:
+            forbidden.add(point_net)
+            forbidden |= fanout_nets(routed, point_net)
+        self.routed_names = [n for n in sorted(routed.driver) if n not in forbidden and n not in hold]
+        self.routed_matrix = np.stack([routed_sim.net(n) for n in self.routed_names])
+        self.new_names = sorted(n for n in new.driver if n not in hold)
+        self.new_matrix = np.stack([new_sim.net(n) for n in self.new_names])
+        self.allowed = set(self.routed_names)
+
+    def add_cell(self, master, pins, description, output_pin="Y"):
+        self.count += 1
+        instance = "%s_cell_%d" % (self.prefix, self.count)
+        output = "%s_net_%d" % (self.prefix, self.count)
+        self.new_cells.append((instance, master, description))
+        self.new_nets.append(output)
+        for pin, net in pins:
+            self.connections.append((instance, pin, net))
+        self.connections.append((instance, output_pin, output))
+        return output
+
+    def build(self, net):
+        """A net of the resynthesized netlist, from routed nets or copied cells."""
+        if net in self.built:
+            return self.built[net]
+        value = self.new_sim.net(net)
+        found = self.by_function.get(value.tobytes())
+        key = leaf_key(self.new, net)
+        if key is not None and key.startswith("cell:"):
+            found = routed_pin_net(self.routed, key)
+        if found is not None:
+            self.built[net] = found
+            return found
+        if key is not None:
+            sys.exit("patch: no routed net for the leaf %s" % key)
+        cell, pin = self.new.driver[net]
+        master = self.new.cells[cell]
+        self.count += 1
+        instance = "%s_cell_%d" % (self.prefix, self.count)
+        output = "%s_net_%d" % (self.prefix, self.count)
+        self.built[net] = output
+        self.new_cells.append((instance, master, cell))
+        self.new_nets.append(output)
+        for input_pin, input_net in self.new.pins[cell].items():
+            if pin_direction(self.library[master], input_pin) == "output":
+                continue
+            self.connections.append((instance, input_pin, self.build(input_net)))
+        self.connections.append((instance, pin, output))
+        return output
+
+    def build_cost(self, net, seen):
+        if net in self.built or net in seen:
+            return 0
+        value = self.new_sim.net(net)
+        key = leaf_key(self.new, net)
+        if self.by_function.get(value.tobytes()) is not None or key is not None:
+            return 0
+        seen.add(net)
+        cell, pin = self.new.driver[net]
+        master = self.new.cells[cell]
+        return 1 + sum(self.build_cost(n, seen) for p, n in self.new.pins[cell].items()
+                       if pin_direction(self.library[master], p) != "output")
+
+    def place_of(self, netlist, net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            return None
+        return self.places.get(driver[0])
+
+    def rectify(self, point_net, new_net):
+        """The net that replaces point_net.
+
+        A rectification point keeps its old logic where one gate of its old
+        net and one other net gives the new function: the other net is an
+        existing net of the routed netlist (none of them behind a point), or
+        failing that a net of the resynthesized netlist built as above. Only
+        where no such gate exists is the point's whole new cone built.
+        """
+        old = substitution_old[point_net]
+        wanted_value = self.new_sim.net(new_net)
+        exact = matching_rows(self.routed_matrix, ONES, wanted_value)
+        if exact:
+            print("patch: %s takes the existing net %s" % (point_net, self.routed_names[exact[0]]))
+            return self.routed_names[exact[0]]
+        here = self.place_of(self.routed, point_net)
+        best = None
+        for master, need in POINT_GATES:
+            wanted = need(old, wanted_value)
+            if wanted is None:
+                continue
+            care, other = wanted
+            for inverted in (False, True):
+                goal = ~other if inverted else other
+                for row in matching_rows(self.routed_matrix, care, goal):
+                    name = self.routed_names[row]
+                    there = self.place_of(self.routed, name)
+                    distance = abs(there[0] - here[0]) + abs(there[1] - here[1]) if here and there else 10 ** 9
+                    score = (1 + inverted, distance, name)
+                    if best is None or score < best[0]:
+                        best = (score, master, inverted, ("routed", name))
+                for row in matching_rows(self.new_matrix, care, goal):
+                    name = self.new_names[row]
+                    score = (1 + inverted + self.build_cost(name, set()), 10 ** 9, name)
+                    if best is None or score < best[0]:
+                        best = (score, master, inverted, ("new", name))
+        if best is None or best[0][0] > 1:
+            pair = self.rectify_by_pair(point_net, old, wanted_value, here)
+            if pair is not None and (best is None or pair[0] < best[0][0]):
+                return pair[1]()
+        if best is None or best[0][0] >= self.build_cost(new_net, set()):
+            print("patch: %s gets the whole cone of %s" % (point_net, new_net))
+            return self.build(new_net)
+        (cells, _, _), master, inverted, (source, name) = best
+        other = name if source == "routed" else self.build(name)
+        if inverted:
+            other = self.add_cell("INVx1_ASAP7_75t_R", [("A", other)], "inverter of " + other)
+        output = self.add_cell(master, [("A", point_net), ("B", other)], "gate of %s and %s" % (point_net, name))
+        print("patch: %s gets %s of itself and %s%s%s, %d cells" % (
+            point_net, master, "not " if inverted else "", name, "" if source == "routed" else " (built)", cells))
+        return output
+
+    def rectify_by_pair(self, point_net, old, wanted_value, here):
+        """Failing one net, a pair of existing nets from the point's own fan-in
+        cone through one more input, as one merged cell or two cells."""
+        pool = sorted(n for n in fanin_nets(self.routed, point_net) if n in self.allowed)
+        if not pool:
+            return None
+        matrix = np.stack([self.routed_sim.net(n) for n in pool])
+        head = matrix[:, :8]
+        best = None
+        for master, need in POINT_GATES[:4]:
+            wanted = need(old, wanted_value)
+            if wanted is None:
+                continue
+            care, other = wanted
+            care8, other8 = care[:8], other[:8] & care[:8]
+            for kind, pair_master, function in PAIR_GATES:
+                cells = 1 if (master, kind) in MERGED_GATES else 2
+                if best is not None and cells >= best[0][0]:
+                    continue
+                for first in range(len(pool)):
+                    hits = np.nonzero(np.all((function(head[first], head[first + 1:]) & care8) == other8, axis=1))[0]
+                    for offset in hits:
+                        second = first + 1 + int(offset)
+                        if not np.array_equal(function(matrix[first], matrix[second]) & care, other & care):
+                            continue
+                        places = [self.place_of(self.routed, pool[first]), self.place_of(self.routed, pool[second])]
+                        distance = sum(abs(p[0] - here[0]) + abs(p[1] - here[1]) if here and p else 10 ** 9 for p in places)
+                        score = (cells, distance, pool[first], pool[second])
+                        if best is None or score < best[0]:
+                            best = (score, master, kind, pair_master, pool[first], pool[second])
+        if best is None:
+            return None
+        score, master, kind, pair_master, first, second = best
+
+        def apply():
+            if (master, kind) in MERGED_GATES:
+                cell_master, pins = MERGED_GATES[(master, kind)]
+                output = self.add_cell(cell_master, list(zip(pins, (point_net, first, second))),
+                                       "gate of %s, %s and %s" % (point_net, first, second))
+                print("patch: %s gets %s of itself, %s and %s, 1 cell" % (point_net, cell_master, first, second))
+            else:
+                pair_net = self.add_cell(pair_master, [("A", first), ("B", second)], "gate of %s and %s" % (first, second))
+                output = self.add_cell(master, [("A", point_net), ("B", pair_net)], "gate of %s and %s" % (point_net, pair_net))
+                print("patch: %s gets %s of itself and %s of %s and %s, 2 cells" % (point_net, master, pair_master, first, second))
+            return output
+        return score[0], apply
+
+
+def rectify_points(builder, routed, substitutions, changed, new_points):
+    """New nets for every point and changed endpoint, and the loads that move to them.
+
+    Each rectification point's loads move to its new net. A changed
+    endpoint that no point puts right gets its whole new cone, which drives
+    the head of the buffer chain in front of it.
+    """
+    rewired = []
+    port_rewired = []
+    fixed = set()
+    rectified = {}
+    for point_net, new_net in substitutions:
+        target = builder.rectify(point_net, new_net)
+        rectified[point_net] = target
+        for cell, pin in list(routed.loads[point_net]):
+            if cell == "<port>":
+                port_rewired.append((pin, target))
+            else:
+                rewired.append((cell, pin, point_net, target))
+        fixed |= set(p for p in changed if p in substitution_fixes.get(point_net, ()))
+    for point in changed:
+        if point in fixed:
+            continue
+        target = builder.build(new_points[point])
+        kind, _, rest = point.partition(":")
+        if kind == "port":
+            cell, pin = chain_head(routed, ("<port>", rest))
+        else:
+            cell, pin = chain_head(routed, tuple(rest.rsplit(":", 1)))
+        if cell == "<port>":
+            port_rewired.append((pin, target))
+        else:
+            rewired.append((cell, pin, routed.pins[cell][pin], target))
+    return rewired, port_rewired, rectified
+
+
+def net_pins(netlist):
+    """Net to the set of its driver and load pins."""
+    pins = defaultdict(set)
+    for net, driver in netlist.driver.items():
+        pins[net].add(driver)
+    for net, loads in netlist.loads.items():
+        pins[net].update(loads)
+    return {net: frozenset(p) for net, p in pins.items() if p}
+
+
+def apply_patch(netlist, library, rewired, port_rewired, cells, connections):
+    """Moves the rewired loads and connects the cells, which may already be in the netlist."""
+    if port_rewired:
+        sys.exit("patch: an output port without a buffer, %s, is not handled" % port_rewired[0][0])
+    for cell, pin, old, target in rewired:
+        netlist.loads[old].remove((cell, pin))
+        netlist.pins[cell][pin] = target
+        netlist.loads[target].append((cell, pin))
+    for instance, master in cells:
+        if instance not in netlist.cells:
+            netlist.cells[instance] = master
+            netlist.pins[instance] = {}
+    for instance, pin, net in connections:
+        old = netlist.pins[instance].get(pin)
+        output = pin_direction(library[netlist.cells[instance]], pin) == "output"
+        if old is not None and not output:
+            netlist.loads[old].remove((instance, pin))
+        netlist.pins[instance][pin] = net
+        if output:
+            netlist.driver[net] = (instance, pin)
+        else:
+            netlist.loads[net].append((instance, pin))
+
+
+def sweep_dead_cells(netlist, library):
+    """Removes the gates that drive nothing, and returns their names."""
+    removed = []
+    queue = [c for c in list(netlist.cells) if not netlist.is_leaf_cell(c)]
+    while queue:
+        cell = queue.pop()
+        if cell not in netlist.cells or netlist.is_leaf_cell(cell):
+            continue
+        info = library[netlist.cells[cell]]
+        outputs = [n for p, n in netlist.pins[cell].items() if pin_direction(info, p) == "output"]
+        if any(netlist.loads.get(n) for n in outputs):
+            continue
+        removed.append(cell)
+        for pin, net in netlist.pins[cell].items():
+            if pin_direction(info, pin) == "output":
+                netlist.driver.pop(net, None)
+            else:
+                netlist.loads[net].remove((cell, pin))
+                driver = netlist.driver.get(net)
+                if driver and driver[0] != "<port>":
+                    queue.append(driver[0])
+        del netlist.cells[cell]
+        del netlist.pins[cell]
+    return removed
+
+
+def check_patched(patched, functions, held, routed_sim, new_sim, new_points, substitutions, rectified):
+    """Simulates the patched netlist on the same leaves; every endpoint must match."""
+    check = Simulator(patched, functions, held)
+    check.cache = routed_sim.cache
+    wrong = [p for p in sorted(new_points)
+             if not np.array_equal(new_sim.net(new_points[p]), check.net(endpoint_net(patched, p)))]
+    for point_net, new_net in substitutions:
+        if not np.array_equal(check.net(rectified[point_net]), new_sim.net(new_net)):
+            wrong.append("net:" + rectified[point_net])
+    if wrong:
+        sys.exit("patch: endpoints still differ after the patch: %s" % " ".join(wrong[:10]))
+
+
+def endpoints_reached(patched, nets, new_points):
+    """Endpoints of the resynthesized netlist that the nets reach, for the proof."""
+    _fanout_cache.clear()
+    reached = set()
+    for net in nets:
+        reached |= reached_endpoints(patched, [net] + sorted(fanout_nets(patched, net)))
+    return sorted(p for p in reached if p in new_points)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
@@ -332,385 +741,34 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the places of the cells")
     arguments = parser.parse_args()
 
-    library = read_liberty(arguments.liberty)
-    functions = function_table(library)
-    routed = Netlist(arguments.routed, library)
-    new = Netlist(arguments.resynthesized, library)
+    library, functions, routed, new = read_designs(arguments.liberty, arguments.routed, arguments.resynthesized)
     held = set("port:" + port for port in arguments.hold)
-
-    for netlist, label in ((routed, "routed"), (new, "resynthesized")):
-        unknown = sorted(set(m for m in netlist.cells.values() if m not in library and not m.startswith("fakeram")))
-        if unknown:
-            sys.exit("patch: %s netlist has cells without a liberty model: %s" % (label, " ".join(unknown[:10])))
-
-    routed_sim = Simulator(routed, functions, held)
-    new_sim = Simulator(new, functions, held)
-    new_sim.cache = routed_sim.cache
-
-    routed_points = endpoints(routed)
-    new_points = endpoints(new)
-    missing = sorted(set(new_points) - set(routed_points))
-    if missing:
-        sys.exit("patch: endpoints of the resynthesized netlist missing in the routed one: %s" % " ".join(missing[:10]))
-
-    inserted = tuple("port:%s[" % port for port in arguments.inserted) + tuple("port:%s" % port for port in arguments.inserted)
-    for points in (routed_points, new_points):
-        for point in [p for p in points if p.startswith(inserted)]:
-            del points[point]
-
-    changed = []
-    for point in sorted(new_points):
-        if not np.array_equal(new_sim.net(new_points[point]), routed_sim.net(routed_points[point])):
-            changed.append(point)
+    routed_sim, new_sim, routed_points, new_points, changed = compare_endpoints(
+        routed, new, functions, held, arguments.inserted)
 
     # rectification points: routed nets that, given the function of a
     # resynthesized net, put right every changed endpoint that they reach
     # and no other, so that the enables and selects are patched rather than
     # the registers' whole cones
     substitutions = find_substitutions(routed, new, routed_sim, new_sim, routed_points, new_points, changed)
-    overridden = set()
-    for point_net, _ in substitutions:
-        overridden |= fanout_nets(routed, point_net)
-
-    # routed nets by function, for reuse, leaving out those behind a
-    # rectification point, whose function the patch changes
-    by_function = {}
-    for net in list(routed.driver):
-        if routed.driver[net][0] == "<port>" and net in held:
-            continue
-        if net in overridden:
-            continue
-        value = routed_sim.net(net)
-        by_function.setdefault(value.tobytes(), net)
-
-    new_cells = []
-    new_nets = []
-    connections = []
-    built = {}
-    count = [0]
-
-    def build(net):
-        if net in built:
-            return built[net]
-        value = new_sim.net(net)
-        found = by_function.get(value.tobytes())
-        key = leaf_key(new, net)
-        if key is not None and key.startswith("cell:"):
-            found = routed_pin_net(routed, key)
-        if found is not None:
-            built[net] = found
-            return found
-        if key is not None:
-            sys.exit("patch: no routed net for the leaf %s" % key)
-        cell, pin = new.driver[net]
-        master = new.cells[cell]
-        count[0] += 1
-        instance = "eco1_cell_%d" % count[0]
-        output = "eco1_net_%d" % count[0]
-        built[net] = output
-        new_cells.append((instance, master, cell))
-        new_nets.append(output)
-        for input_pin, input_net in new.pins[cell].items():
-            if pin_direction(library[master], input_pin) == "output":
-                continue
-            connections.append((instance, input_pin, build(input_net)))
-        connections.append((instance, pin, output))
-        return output
-
-    # A rectification point keeps its old logic where one gate of its old
-    # net and one other net gives the new function: the other net is an
-    # existing net of the routed netlist (none of them behind a point), or
-    # failing that a net of the resynthesized netlist built as above. Only
-    # where no such gate exists is the point's whole new cone built.
-    # nor a net that a held input reaches, such as the scan enable's tree,
-    # whose function the simulation sees only in one mode
-    forbidden = set(arguments.hold)
-    for port in arguments.hold:
-        forbidden |= fanout_nets(routed, port)
-    for point_net, _ in substitutions:
-        forbidden.add(point_net)
-        forbidden |= fanout_nets(routed, point_net)
-    routed_names = [n for n in sorted(routed.driver) if n not in forbidden and n not in arguments.hold]
-    routed_matrix = np.stack([routed_sim.net(n) for n in routed_names])
-    new_names = sorted(n for n in new.driver if n not in arguments.hold)
-    new_matrix = np.stack([new_sim.net(n) for n in new_names])
     places = read_places(arguments.def_file) if arguments.def_file else {}
-
-    def build_cost(net, seen):
-        if net in built or net in seen:
-            return 0
-        value = new_sim.net(net)
-        key = leaf_key(new, net)
-        if by_function.get(value.tobytes()) is not None or key is not None:
-            return 0
-        seen.add(net)
-        cell, pin = new.driver[net]
-        master = new.cells[cell]
-        return 1 + sum(build_cost(n, seen) for p, n in new.pins[cell].items()
-                       if pin_direction(library[master], p) != "output")
-
-    def place_of(netlist, net):
-        driver = netlist.driver.get(net)
-        if driver is None or driver[0] == "<port>":
-            return None
-        return places.get(driver[0])
-
-    def matches(matrix, care, wanted):
-        head = slice(0, 8)
-        rows = np.nonzero(np.all((matrix[:, head] & care[head]) == (wanted[head] & care[head]), axis=1))[0]
-        return [int(r) for r in rows if np.array_equal(matrix[r] & care, wanted & care)]
-
-    ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
-    gates = (
-        # master, function of (point, other), care set, wanted other; None: not possible
-        ("AND2x2_ASAP7_75t_R", lambda o, t: (o, t) if not (t & ~o).any() else None),
-        ("OR2x2_ASAP7_75t_R", lambda o, t: (~o, t) if not (~t & o).any() else None),
-        ("NAND2x1_ASAP7_75t_R", lambda o, t: (o, ~t) if not (~t & ~o).any() else None),
-        ("NOR2x1_ASAP7_75t_R", lambda o, t: (~o, ~t) if not (t & o).any() else None),
-        ("XOR2x1_ASAP7_75t_R", lambda o, t: (ones, o ^ t)),
-        ("XNOR2x1_ASAP7_75t_R", lambda o, t: (ones, ~(o ^ t))),
-    )
-
-    def rectify(point_net, new_net):
-        old = substitution_old[point_net]
-        wanted_value = new_sim.net(new_net)
-        exact = matches(routed_matrix, ones, wanted_value)
-        if exact:
-            print("patch: %s takes the existing net %s" % (point_net, routed_names[exact[0]]))
-            return routed_names[exact[0]]
-        here = place_of(routed, point_net)
-        best = None
-        for master, need in gates:
-            wanted = need(old, wanted_value)
-            if wanted is None:
-                continue
-            care, other = wanted
-            for inverted in (False, True):
-                goal = ~other if inverted else other
-                for row in matches(routed_matrix, care, goal):
-                    name = routed_names[row]
-                    there = place_of(routed, name)
-                    distance = abs(there[0] - here[0]) + abs(there[1] - here[1]) if here and there else 10 ** 9
-                    score = (1 + inverted, distance, name)
-                    if best is None or score < best[0]:
-                        best = (score, master, inverted, ("routed", name))
-                for row in matches(new_matrix, care, goal):
-                    name = new_names[row]
-                    score = (1 + inverted + build_cost(name, set()), 10 ** 9, name)
-                    if best is None or score < best[0]:
-                        best = (score, master, inverted, ("new", name))
-        if best is None or best[0][0] > 1:
-            pair = rectify_by_pair(point_net, old, wanted_value, here)
-            if pair is not None and (best is None or pair[0] < best[0][0]):
-                return pair[1]()
-        if best is None or best[0][0] >= build_cost(new_net, set()):
-            print("patch: %s gets the whole cone of %s" % (point_net, new_net))
-            return build(new_net)
-        (cells, _, _), master, inverted, (source, name) = best
-        other = name if source == "routed" else build(name)
-        if inverted:
-            count[0] += 1
-            instance = "eco1_cell_%d" % count[0]
-            output = "eco1_net_%d" % count[0]
-            new_cells.append((instance, "INVx1_ASAP7_75t_R", "inverter of " + other))
-            new_nets.append(output)
-            connections.append((instance, "A", other))
-            connections.append((instance, "Y", output))
-            other = output
-        count[0] += 1
-        instance = "eco1_cell_%d" % count[0]
-        output = "eco1_net_%d" % count[0]
-        new_cells.append((instance, master, "gate of %s and %s" % (point_net, name)))
-        new_nets.append(output)
-        connections.append((instance, "A", point_net))
-        connections.append((instance, "B", other))
-        connections.append((instance, "Y", output))
-        print("patch: %s gets %s of itself and %s%s%s, %d cells" % (
-            point_net, master, "not " if inverted else "", name, "" if source == "routed" else " (built)", cells))
-        return output
-
-    # Failing one net, a pair of existing nets through one more input: the
-    # point's gate and the pair's gate merge into one cell where the library
-    # has it (AND3, OR3, AO21, OA21 and their inverses), or a two-input
-    # cell makes the pair's function. The pairs come from the point's own
-    # fan-in cone. The gates are of the stronger sizes, since a point is
-    # often a long net, such as one to an output buffer at the edge.
-    merged = {
-        ("AND2x2_ASAP7_75t_R", "and"): ("AND3x2_ASAP7_75t_R", ("A", "B", "C")),
-        ("AND2x2_ASAP7_75t_R", "or"): ("OA21x2_ASAP7_75t_R", ("B", "A1", "A2")),
-        ("OR2x2_ASAP7_75t_R", "and"): ("AO21x2_ASAP7_75t_R", ("B", "A1", "A2")),
-        ("OR2x2_ASAP7_75t_R", "or"): ("OR3x2_ASAP7_75t_R", ("A", "B", "C")),
-        ("NAND2x1_ASAP7_75t_R", "and"): ("NAND3x1_ASAP7_75t_R", ("A", "B", "C")),
-        ("NAND2x1_ASAP7_75t_R", "or"): ("OAI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
-        ("NOR2x1_ASAP7_75t_R", "and"): ("AOI21x1_ASAP7_75t_R", ("B", "A1", "A2")),
-        ("NOR2x1_ASAP7_75t_R", "or"): ("NOR3x1_ASAP7_75t_R", ("A", "B", "C")),
-    }
-    pair_gates = (
-        ("and", "AND2x2_ASAP7_75t_R", lambda a, b: a & b),
-        ("or", "OR2x2_ASAP7_75t_R", lambda a, b: a | b),
-        ("nand", "NAND2x1_ASAP7_75t_R", lambda a, b: ~(a & b)),
-        ("nor", "NOR2x1_ASAP7_75t_R", lambda a, b: ~(a | b)),
-        ("xor", "XOR2x1_ASAP7_75t_R", lambda a, b: a ^ b),
-        ("xnor", "XNOR2x1_ASAP7_75t_R", lambda a, b: ~(a ^ b)),
-    )
-    allowed = set(routed_names)
-
-    def pair_pool(point_net):
-        pool = set()
-        for net in fanin_nets(routed, point_net):
-            if net in allowed:
-                pool.add(net)
-        return sorted(pool)
-
-    def add_cell(master, pins, description):
-        count[0] += 1
-        instance = "eco1_cell_%d" % count[0]
-        output = "eco1_net_%d" % count[0]
-        new_cells.append((instance, master, description))
-        new_nets.append(output)
-        for pin, net in pins:
-            connections.append((instance, pin, net))
-        connections.append((instance, "Y", output))
-        return output
-
-    def rectify_by_pair(point_net, old, wanted_value, here):
-        pool = pair_pool(point_net)
-        if not pool:
-            return None
-        matrix = np.stack([routed_sim.net(n) for n in pool])
-        head = matrix[:, :8]
-        best = None
-        for master, need in gates[:4]:
-            wanted = need(old, wanted_value)
-            if wanted is None:
-                continue
-            care, other = wanted
-            care8, other8 = care[:8], other[:8] & care[:8]
-            for kind, pair_master, function in pair_gates:
-                cells = 1 if (master, kind) in merged else 2
-                if best is not None and cells >= best[0][0]:
-                    continue
-                for first in range(len(pool)):
-                    hits = np.nonzero(np.all((function(head[first], head[first + 1:]) & care8) == other8, axis=1))[0]
-                    for offset in hits:
-                        second = first + 1 + int(offset)
-                        if not np.array_equal(function(matrix[first], matrix[second]) & care, other & care):
-                            continue
-                        places_ = [place_of(routed, pool[first]), place_of(routed, pool[second])]
-                        distance = sum(abs(p[0] - here[0]) + abs(p[1] - here[1]) if here and p else 10 ** 9 for p in places_)
-                        score = (cells, distance, pool[first], pool[second])
-                        if best is None or score < best[0]:
-                            best = (score, master, kind, pair_master, pool[first], pool[second])
-        if best is None:
-            return None
-        score, master, kind, pair_master, first, second = best
-
-        def apply():
-            if (master, kind) in merged:
-                cell_master, pins = merged[(master, kind)]
-                output = add_cell(cell_master, list(zip(pins, (point_net, first, second))),
-                                  "gate of %s, %s and %s" % (point_net, first, second))
-                print("patch: %s gets %s of itself, %s and %s, 1 cell" % (point_net, cell_master, first, second))
-            else:
-                pair_net = add_cell(pair_master, [("A", first), ("B", second)], "gate of %s and %s" % (first, second))
-                output = add_cell(master, [("A", point_net), ("B", pair_net)], "gate of %s and %s" % (point_net, pair_net))
-                print("patch: %s gets %s of itself and %s of %s and %s, 2 cells" % (point_net, master, pair_master, first, second))
-            return output
-        return score[0], apply
-
-    rewired = []
-    port_rewired = []
-    fixed = set()
-    rectified = {}
-    for point_net, new_net in substitutions:
-        target = rectify(point_net, new_net)
-        rectified[point_net] = target
-        for cell, pin in list(routed.loads[point_net]):
-            if cell == "<port>":
-                port_rewired.append((pin, target))
-            else:
-                rewired.append((cell, pin, point_net, target))
-        fixed |= set(p for p in changed if p in substitution_fixes.get(point_net, ()))
-    for point in changed:
-        if point in fixed:
-            continue
-        target = build(new_points[point])
-        kind, _, rest = point.partition(":")
-        if kind == "port":
-            cell, pin = chain_head(routed, ("<port>", rest))
-        else:
-            cell, pin = chain_head(routed, tuple(rest.rsplit(":", 1)))
-        if cell == "<port>":
-            port_rewired.append((pin, target))
-        else:
-            rewired.append((cell, pin, routed.pins[cell][pin], target))
-
-    def net_pins():
-        pins = defaultdict(set)
-        for net, driver in routed.driver.items():
-            pins[net].add(driver)
-        for net, loads in routed.loads.items():
-            pins[net].update(loads)
-        return {net: frozenset(p) for net, p in pins.items() if p}
-
-    pins_before = net_pins()
+    builder = PatchBuilder(routed, new, library, routed_sim, new_sim, substitutions, arguments.hold, places)
+    rewired, port_rewired, rectified = rectify_points(builder, routed, substitutions, changed, new_points)
+    new_cells, new_nets, connections = builder.new_cells, builder.new_nets, builder.connections
 
     # apply to a copy and sweep the gates that drive nothing
-    for cell, pin, old, target in rewired:
-        routed.loads[old].remove((cell, pin))
-        routed.pins[cell][pin] = target
-        routed.loads[target].append((cell, pin))
-    for instance, master, _ in new_cells:
-        routed.cells[instance] = master
-        routed.pins[instance] = {}
-    for instance, pin, net in connections:
-        routed.pins[instance][pin] = net
-        if pin_direction(library[routed.cells[instance]], pin) == "output":
-            routed.driver[net] = (instance, pin)
-        else:
-            routed.loads[net].append((instance, pin))
-    for port, target in port_rewired:
-        sys.exit("patch: an output port without a buffer, %s, is not handled" % port)
-
-    removed = []
-    queue = [c for c in list(routed.cells) if not routed.is_leaf_cell(c)]
-    while queue:
-        cell = queue.pop()
-        if cell not in routed.cells or routed.is_leaf_cell(cell):
-            continue
-        info = library[routed.cells[cell]]
-        outputs = [n for p, n in routed.pins[cell].items() if pin_direction(info, p) == "output"]
-        if any(routed.loads.get(n) for n in outputs):
-            continue
-        removed.append(cell)
-        for pin, net in routed.pins[cell].items():
-            if pin_direction(info, pin) == "output":
-                routed.driver.pop(net, None)
-            else:
-                routed.loads[net].remove((cell, pin))
-                driver = routed.driver.get(net)
-                if driver and driver[0] != "<port>":
-                    queue.append(driver[0])
-        del routed.cells[cell]
-        del routed.pins[cell]
+    pins_before = net_pins(routed)
+    apply_patch(routed, library, rewired, port_rewired, [(i, m) for i, m, _ in new_cells], connections)
+    removed = sweep_dead_cells(routed, library)
     new_names = set(i for i, _, _ in new_cells)
     if new_names & set(removed):
         sys.exit("patch: new cells drive nothing: %s" % " ".join(sorted(new_names & set(removed))))
 
-    # the patched netlist against the resynthesized one
-    check = Simulator(routed, functions, held)
-    check.cache = routed_sim.cache
-    wrong = [p for p in sorted(new_points)
-             if not np.array_equal(new_sim.net(new_points[p]), check.net(endpoint_net(routed, p)))]
-    for point_net, new_net in substitutions:
-        if not np.array_equal(check.net(rectified[point_net]), new_sim.net(new_net)):
-            wrong.append("net:" + rectified[point_net])
-    if wrong:
-        sys.exit("patch: endpoints still differ after the patch: %s" % " ".join(wrong[:10]))
+    check_patched(routed, functions, held, routed_sim, new_sim, new_points, substitutions, rectified)
 
     # nets whose pins the patch changes, new nets and nets gone: the nets
     # that the layout step routes again or takes out
-    pins_after = net_pins()
+    pins_after = net_pins(routed)
     nets_new = sorted(set(pins_after) - set(pins_before))
     nets_gone = sorted(set(pins_before) - set(pins_after))
     nets_changed = sorted(n for n in set(pins_before) & set(pins_after) if pins_before[n] != pins_after[n])
@@ -721,11 +779,7 @@ def main():
     # gate chosen from existing nets may match a function there and not in
     # every state, so every endpoint that a new cell reaches is proved equal
     # to the resynthesized netlist's by a SAT miter of the two cones.
-    _fanout_cache.clear()
-    reached = set()
-    for net in new_nets:
-        reached |= reached_endpoints(routed, [net] + sorted(fanout_nets(routed, net)))
-    reached = sorted(p for p in reached if p in new_points)
+    reached = endpoints_reached(routed, new_nets, new_points)
     prove_cones(routed, new, library, held, reached, new_points, arguments.out)
 
     with open(os.path.join(arguments.out, "patch.tcl"), "w") as handle:
@@ -933,8 +987,12 @@ def cone_nets(netlist, nets, leaf_keys=None):
     return order
 
 
-def write_cones(netlist, library, held, outputs, leaves, module, path):
-    """A Verilog module of the cones that drive outputs, over the leaves."""
+def write_cones(netlist, library, held, outputs, leaves, module, path, labels=False):
+    """A Verilog module of the cones that drive outputs, over the leaves.
+
+    With labels, each gate's line ends in a comment with its cell and the
+    nets on its inputs, and a names file gives the netlist's net of each.
+    """
     names = {}
 
     def name(net):
@@ -959,15 +1017,25 @@ def write_cones(netlist, library, held, outputs, leaves, module, path):
         code = compile_function(function)
         code = re.sub(r"p\['(\w+)'\]", lambda m: name(connections[m.group(1)]), code)
         code = code.replace("ZERO", "1'b0").replace("ONE", "1'b1")
-        lines.append("  wire %s = %s;" % (name(net), code))
+        label = ""
+        if labels:
+            label = " // %s %s" % (cell, " ".join("%s=%s" % (p, name(n)) for p, n in connections.items()
+                                                 if pin_direction(library[master], p) != "output"))
+        lines.append("  wire %s = %s;%s" % (name(net), code, label))
     for index, (_, net) in enumerate(outputs):
         lines.append("  assign o_%d = %s;" % (index, name(net)))
     lines.append("endmodule")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if labels:
+        with open(path[:-2] + "_names.txt", "w") as handle:
+            for key, index in sorted(leaves.items(), key=lambda item: item[1]):
+                handle.write("l_%d %s\n" % (index, key))
+            for net, wire in names.items():
+                handle.write("%s %s\n" % (wire, net))
 
 
-def prove_cones(routed, new, library, held, points, new_points, out):
+def prove_cones(routed, new, library, held, points, new_points, out, labels=False):
     leaves = set()
     cone_nets(routed, [endpoint_net(routed, p) for p in points], leaves)
     cone_nets(new, [new_points[p] for p in points], leaves)
@@ -976,9 +1044,9 @@ def prove_cones(routed, new, library, held, points, new_points, out):
     folder = os.path.join(out, "proof")
     os.makedirs(folder, exist_ok=True)
     write_cones(new, library, held, [(p, new_points[p]) for p in points], leaves, "resynthesized",
-                os.path.join(folder, "resynthesized.v"))
+                os.path.join(folder, "resynthesized.v"), labels)
     write_cones(routed, library, held, [(p, endpoint_net(routed, p)) for p in points], leaves, "patched",
-                os.path.join(folder, "patched.v"))
+                os.path.join(folder, "patched.v"), labels)
     with open(os.path.join(folder, "points.txt"), "w") as handle:
         for index, point in enumerate(points):
             handle.write("o_%d %s\n" % (index, point))
