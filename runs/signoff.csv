@@ -44,3 +44,18 @@ scu-eco1,setup_slack_ns,0.070915
 scu-eco1,synth_cells,71424
 scu-eco1,timed_endpoints,100266
 scu-eco1,wire_length_um,562881
+scu-spares,bench_label_latency_rows,64.06
+scu-spares,bench_pairs_per_cycle,3.9996
+scu-spares,cell_area_um2,13906.6
+scu-spares,core_area_um2,65673
+scu-spares,die_area_um2,67926.5
+scu-spares,excepted_endpoints,2468
+scu-spares,exceptions,13
+scu-spares,hold_slack_ns,0.013404
+scu-spares,max_delays_ns,0.941
+scu-spares,period_ns,0.941
+scu-spares,power_mw,162.186
+scu-spares,setup_slack_ns,0.038632
+scu-spares,synth_cells,71424
+scu-spares,timed_endpoints,100629
+scu-spares,wire_length_um,596202
