@@ -86,3 +86,35 @@ built = "build/eco2/flow/views/scu_pins.csv"
 [[rebuilt]]
 committed = "views-1.2/scu_scan_chains.csv"
 built = "build/eco2/flow/views/scu_scan_chains.csv"
+
+# Metal-only change on the base's final layout: the base layers, ports, pins,
+# outline and clock tree stay, and M5 to M9 with the cuts V4 to V9 are held.
+[frozen]
+start = "build/spares/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+
+# Goals, from the bound patch and its hold estimate before the layout was
+# built: 11 spares on 5 islands, 28 nets whose pins the patch changes or
+# creates, the tie nets of those 5 islands, and no hold fix, since the
+# estimate left every changed path at 19.6 ps or more at FF against a margin
+# of 5 ps. No cell is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 33
