@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/scu.toml
 
-.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence ci-compact-flow ci-compact-floorplan bench cases signoff signoff-run checks views clean
+.PHONY: all ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-eco-signoff ci-eco-equivalence ci-spares-flow ci-spares-floorplan ci-eco2-signoff ci-eco2-patch bench cases signoff signoff-run checks views clean
 
 all: ci
 
@@ -26,12 +26,16 @@ bench:
 
 # continuous integration: sources, the flow through placement, equivalence,
 # the early sign-off on the placed layout, and the floorplan targets, then
-# the sources of release 1.1 and the equivalence of their netlist. The parts
+# the sources of release 1.1 and the equivalence of their netlist, and
+# release 1.2: its sources on the bench, the spare-cell base through the
+# flow (it reads the settings of release 1.1c too, which it stands in for
+# here), its early sign-off, floorplan and reach checks with their negative
+# runs, and the proof of the bound patch with its negative run. The parts
 # may run side by side (make -j), so each sign-off run has its own folder.
 ECO_CONFIG := signoff/scu_eco1.toml
 
 ci: ci-signoff ci-flow ci-equivalence ci-floorplan ci-eco-signoff ci-eco-equivalence \
-  ci-compact-flow ci-early ci-compact-floorplan
+  ci-spares-flow ci-early ci-spares-floorplan ci-eco2-signoff ci-eco2-patch
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu
@@ -44,31 +48,38 @@ ci-eco-equivalence: eco-synth
 
 ci-flow: synth place
 
-# release 1.1c: the compact derivative through placement, its early sign-off
-# (in ci-early) and its floorplan check, once more with the keep-out of 1.0,
-# which must fail
-COMPACT_CONFIG := signoff/scu_compact.toml
+# the base of release 1.2 to its final layout, which the patch is bound to
+ci-spares-flow: eco-synth
+	$(MAKE) spares-final
 
-ci-compact-flow: eco-synth
-	$(MAKE) compact-place
+ci-spares-floorplan: ci-spares-flow
+	$(MAKE) spares-check-floorplan CHECK_DEF=build/spares/flow/place.def
+	$(MAKE) spares-check-floorplan-negative CHECK_DEF=build/spares/flow/place.def
+	$(MAKE) spares-reach REACH_DEF=build/spares/flow/place.def
+	$(MAKE) spares-reach-negative REACH_DEF=build/spares/flow/place.def
 
-ci-compact-floorplan: ci-compact-flow
-	$(MAKE) compact-check-floorplan CHECK_DEF=build/compact/flow/place.def
-	$(MAKE) compact-check-floorplan-negative CHECK_DEF=build/compact/flow/place.def
+ci-eco2-signoff: eco2-sources
+	signoff run signoff/scu_eco2.toml --only lock,design,bench --out build/signoff/ci-scu-eco2
+
+ci-eco2-patch: ci-spares-flow eco2-synth
+	$(MAKE) eco2-patch
+	$(MAKE) eco2-proof-negative
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/place.v EQ_JOB=scan
 
-# the early sign-off of 1.0 and of the derivative, side by side, since each
-# only reads its own placed layout
-ci-early: ci-flow ci-compact-flow
+# the early sign-off of 1.0 and of the spare-cell base, side by side, since
+# each only reads its own placed layout
+COMPACT_CONFIG := signoff/scu_compact.toml
+
+ci-early: ci-flow ci-spares-flow
 	@status=0; \
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci-scu-early \
 	  > build/ci-early-scu.log 2>&1 & base=$$!; \
-	signoff run $(COMPACT_CONFIG) --early build/compact/flow/place.def --out build/signoff/ci-scu-compact-early \
-	  > build/ci-early-scu-compact.log 2>&1 & compact=$$!; \
-	wait $$base || status=1; wait $$compact || status=1; \
-	cat build/ci-early-scu.log build/ci-early-scu-compact.log; \
+	signoff run signoff/scu_spares.toml --early build/spares/flow/place.def --out build/signoff/ci-scu-spares-early \
+	  > build/ci-early-scu-spares.log 2>&1 & spares=$$!; \
+	wait $$base || status=1; wait $$spares || status=1; \
+	cat build/ci-early-scu.log build/ci-early-scu-spares.log; \
 	exit $$status
 
 ci-floorplan: ci-flow
