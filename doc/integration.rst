@@ -447,3 +447,39 @@ figure                SS          TT          FF
 ``hclk``, 1.1         894.8 ps    618.6 ps    468.0 ps
 ``hclk``, 1.1c        982.8 ps    660.9 ps    484.6 ps
 ====================  ==========  ==========  ==========
+
+Release 1.2
+-----------
+
+Release 1.2 is delivered in two steps on the outline of release 1.1c. The
+base (views in ``views-1.2-base/``) has the logic, ports, pins, keep-out and
+power straps of 1.1c and adds islands of spare cells. Release 1.2 (views in
+``views-1.2/``) is a metal-only change of that base: a chip that has taped
+out the base needs new masks for M1 to M4 and the cuts V1 to V3 only. M5 to
+M9, the cuts V4 to V9 and every base layer are those of the base, and the
+abstract, pins and outline are unchanged (the LEF lists the same shapes).
+
+Software. A write to a read-only register (STATUS, ID, FRAMES<k>,
+LABELS<k>, STALLS<k>, ERRORS<k>) gets the two-cycle ERROR response in
+release 1.2 and changes nothing, so a driver with a wrong register map sees
+a bus error in bring-up. Up to the base it was ignored with OKAY. ID reads
+0x04200102 in release 1.2 and 0x04200101 in the base, so a driver can tell
+them apart. Every other access behaves as in 1.1.
+
+Spare cells. The base holds 138 islands of 14 RVT cells each (1,932 cells,
+171 um2): two INVx2, a BUFx2, a hold buffer (HB1xp67), two NAND2, two NOR2,
+an AOI22, an OAI22, an XOR2, a scan flip-flop (SDFHx1) and a tie-high and
+tie-low cell. Islands stand in a line in every macro channel, in the strips
+beside the keep-out, on a staggered 20 um grid in the open areas, twice over
+the register file, and wherever a row point was still far from one, so that
+every standard-cell row reaches each kind within 20 um of M1 to M4 routing
+(worst 18.4 um). Their names begin with ``spare_``. The spare flip-flops
+are in the scan chains of their clock domain (``hclk`` over the register
+file, else ``clk``), so chain lengths in ``scu_scan_chains.csv`` include
+them. Release 1.2 uses 11 of the spare gates, on 5 islands next to the
+register file.
+
+Power and timing. The base's sign-off read 1.36% (9.5 mV) of static IR drop
+on VDD and 1.41% (9.9 mV) on VSS, and 162.2 mW on the testbench workload at
+TT. Its timing models come from the same scripts and corners as those of
+1.1c.

@@ -50,10 +50,15 @@ compact-3   2531fe3     32         routed     +39.4    +38.8 / +13.8        0   
 sram-5      2531fe3     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           compact-1.1c.rst
 sram-6      2531fe3     32         eco        +351.2   +96.4 / +19.2        0         \-     \-           compact-1.1c.rst
 sram-7      2531fe3     32         routed     +311.3   +98.1 / +19.4        0         \-     \-           compact-1.1c.rst
+spares-1    (trial)     32         placed     +57.2    \- / \-               0         \-     43,521       spares-1.2.rst
+spares-2    a8317e2     32         routed     +32.5    +39.6 / +14.1        0         0      44,309       spares-1.2.rst
+sram-8      a8317e2     32         routed     +313.1   +98.7 / +17.3        0         \-     \-           spares-1.2.rst
+eco2-1      8780480     32         eco        +32.5    +39.6 / +14.1        0         0      44,309       eco-1.2.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
-Global routing ended with no overflow in every run. Placed worst setup slack
-at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
+Global routing ended with no overflow in every run but fp-b, fp-c and
+spares-2 (2 tracks on M6, cleared by detailed routing, as its record says).
+Placed worst setup slack at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 (flow-3), against the plan's bound of -47 ps.
 
 Runs ct-a to ct-d are trials of the clock tree from the placement of the
@@ -97,6 +102,13 @@ DEF byte for byte, eco-8 the eco-6 DEF, and compact-3 the compact-2 DEF
 and 1.1 layouts and gave the figures of sram-2, and sram-7 that of the
 derivative. The three sign-off runs of that release are in
 ``compact-1.1c.rst``.
+
+Run spares-1 is the first base, with lines and grid islands only, taken to
+placement; spares-2 is the base with the fill islands, whose sign-off run is
+in its record, and sram-8 its SRAM path table on sign-off's extraction. Run
+eco2-1 is the metal-only change of release 1.2 on the spares-2 layout, timed
+on the flow's own extraction.
+
 Records:
 
 * ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the
@@ -117,3 +129,7 @@ Records:
 * ``compact-1.1c.rst``: release 1.1c on the compact outline: the floorplan
   study, its layouts, closure by class, its sign-off runs and the release
   run.
+* ``spares-1.2.rst``: the spare-cell base of release 1.2: reach of the
+  first islands and the fill step, its layout and its sign-off run.
+* ``eco-1.2.rst``: the metal-only change of release 1.2: the patch on
+  spares, its proof, the layout in M1 to M4 and its sign-off run.
