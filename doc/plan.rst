@@ -480,7 +480,10 @@ every other item                as release 1.1c
 ==============================  ==============================================================
 
 These figures are estimates. The built counts come from the reach report on
-the base's layout (``make spares-reach``). The base's final DEF is the start
+the base's layout (``make spares-reach``). The base built at commit a8317e2
+has 138 islands and 1,932 spare cells (2.1% of its 92,549 cells, 1.2% of its
+cell area), because the channel lines take 64 islands and the fill step of
+the floorplan document 22 more. The base's final DEF is the start
 of every metal-only change made on it, so its SHA-256 is recorded at its
 release, and ``make check-release-defs`` compares the final DEFs of 1.0,
 1.1, 1.1c and the base with their release builds before the change is

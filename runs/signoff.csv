@@ -44,6 +44,21 @@ scu-eco1,setup_slack_ns,0.070915
 scu-eco1,synth_cells,71424
 scu-eco1,timed_endpoints,100266
 scu-eco1,wire_length_um,562881
+scu-eco2,bench_label_latency_rows,64.06
+scu-eco2,bench_pairs_per_cycle,3.9996
+scu-eco2,cell_area_um2,13906.6
+scu-eco2,core_area_um2,65673
+scu-eco2,die_area_um2,67926.5
+scu-eco2,excepted_endpoints,2468
+scu-eco2,exceptions,13
+scu-eco2,hold_slack_ns,0.013404
+scu-eco2,max_delays_ns,0.941
+scu-eco2,period_ns,0.941
+scu-eco2,power_mw,162.188
+scu-eco2,setup_slack_ns,0.038632
+scu-eco2,synth_cells,71284
+scu-eco2,timed_endpoints,100629
+scu-eco2,wire_length_um,596417
 scu-spares,bench_label_latency_rows,64.06
 scu-spares,bench_pairs_per_cycle,3.9996
 scu-spares,cell_area_um2,13906.6

@@ -14,6 +14,47 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
+**Release 1.2 is built and each of its two configurations is signed off;
+its release run from a fresh clone has not been made yet.** Release 1.2
+gives the compact derivative a base with 138 islands of spare cells
+(`make spares-build`, settings in `flow/settings/spares`, configuration
+`signoff/scu_spares.toml`, views in `views-1.2-base/`, picture
+`doc/layout-1.2-base.png`, record `runs/spares-1.2.rst`), and then makes a
+metal-only change on that base with 11 of those spares alone: a write to any
+of the 18 read-only registers gets the two-cycle ERROR response and changes
+nothing, and ID reads 0x04200102 (`eco/rtl-1.2.patch`, `eco/tb-1.2.patch`,
+`make eco2-build`, configuration `signoff/scu_eco2.toml`, views in
+`views-1.2/`, picture `doc/layout-1.2.png`, record `runs/eco-1.2.rst`).
+Only M1 to M4 and the cuts V1 to V3 change; sign-off's `frozen` check found
+every base layer, M5 to M9, V4 to V9, the ports, pins, outline and clock
+tree as in the base, with 0 cells added, removed, resized or moved and 33
+nets rerouted against goals of 0 and 33 set before the layout was built.
+The base's sign-off (`--record`, commit `a8317e2`'s layout, DEF SHA-256
+`61683aaa...`) ended **SIGNOFF PASS scu-spares: 29 passed**, and that of
+the change (`--record`, the layout of commit `8780480`) ended **SIGNOFF PASS scu-eco2: 30 passed** (frozen, goals, equivalence with the resynthesized 1.2 netlist, DRC, LVS and 30 of 30 mutants caught among them).
+Every own check passed on both layouts (scan shift through all 16 chains
+with the 138 spare flip-flops, four-state reset, clock and cell-mix targets,
+floorplan, reach of the islands at most 18.4 um against 20 um), as did the
+SRAM path tables. The figures below are from those runs and checks.
+
+![layout of release 1.2, used spares marked](doc/layout-1.2.png)
+
+| target | specification | 1.1c | 1.2 base | 1.2 |
+|---|---|---|---|---|
+| die, utilization | at most 68,100 um2; 65% at the start | 67,926 um2, 65.0% after scan, 67.7% final | same die, 68.0% final | same layout, metal only |
+| spare cells | reach at most 20 um in M1 to M4 | \- | 138 islands, 1,932 cells (2.1% of cells, 1.2% of cell area), reach at most 18.4 um | 11 used (3 INV, 1 NAND2, 2 NOR2, 1 AOI22, 4 OAI22) on 5 islands |
+| setup, `func` | 941 ps at SS | +43.4 / +188.0 / +261.4 ps | +38.6 / +213.1 / +279.5 ps | +38.6 / +213.0 / +279.8 ps |
+| setup, `shift` | 10 ns shift clock | +693.2 / +780.6 / +827.2 ps | +709.7 / +790.3 / +831.9 ps | +709.7 / +790.3 / +831.9 ps |
+| hold, both modes | at SS and FF | +38.7 / +23.2 / +13.8 ps | +39.2 / +22.9 / +13.4 ps | +39.2 / +22.9 / +13.4 ps |
+| `clk` skew, insertion (SS; FF) | at most 80 ps, 350 ps | 43.2, 280.7 ps; 33.5, 187.0 ps | 44.8, 287.4 ps; 31.7, 192.4 ps | 44.8, 287.4 ps; 31.7, 192.4 ps |
+| `hclk` skew, insertion (SS; FF) | at most 80 ps, 350 ps | 2.6, 93.9 ps; 3.8, 61.1 ps | 4.0, 114.1 ps; 4.1, 75.3 ps | 4.0, 114.1 ps; 4.0, 75.3 ps |
+| static IR, VDD / VSS | 2% per rail | 1.28% / 1.38% | 1.36% / 1.41% | 1.36% / 1.41% |
+| SLVT, hold buffers | at most 35%, under 10% | 3.7%, 5.4% | 4.2%, 5.8% | 4.2%, 5.8% |
+| SRAM paths | \- | setup +311.3 ps (SS), hold +19.4 ps (FF) | setup +313.1 ps, hold +17.3 ps | setup +313.1 ps, hold +17.3 ps |
+| DRC, LVS | clean | 0, clean | 0, clean | 0, clean |
+| frozen | metal-only change | \- | \- | 0 cells added, removed, resized, moved; 33 nets rerouted (goal 33) |
+| power | \- | 161.5 mW | 162.2 mW | 162.2 mW |
+
 **Release 1.1c is commit `2531fe3`, signed off.** It is the logic of
 release 1.1 on a compact outline for a second SoC: the patched RTL
 synthesized with the 1.0 settings and taken through the whole flow from
@@ -138,10 +179,29 @@ commit `2aa6c07` gave SIGNOFF PASS for both configurations, and every own
 check passed on both layouts. Release 1.1c, the compact derivative, is
 signed off: its release run at commit `2531fe3` gave SIGNOFF PASS for all
 three configurations, and every own check passed on all three layouts.
+Release 1.2 is built: its base and its metal-only change each passed a
+full sign-off (`runs/spares-1.2.rst`, `runs/eco-1.2.rst`) and every own
+check, but the release run of all five configurations from a fresh clone
+(`make signoff SIGNOFF_ARGS=--release`) has not been made, so release 1.2
+has no release commit yet.
 The target figures below the release section are those of release 1.0,
 sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
+
+* Release 1.2: the release run has not been made (see above). CI took
+  1,540 s on a clean clone of `6b9373d`, with a sign-off run beside it, over
+  the aim of about 20 minutes.
+* Release 1.2 base: 138 islands and 1,932 spare cells (2.1% of the cells)
+  against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
+  channel lines take 64 islands and the fill step 22 more
+  (`runs/spares-1.2.rst`).
+* Release 1.2 base: global routing ended with 2 tracks of overflow on M6 at
+  the foot of the lane 3 statistics channel, which detailed routing cleared
+  (0 violations).
+* Release 1.2: the address check's rectification takes 7 spares where a
+  form that keeps the old net would take about 5, and two joins are about
+  41 um long (`runs/eco-1.2.rst`). Timing through them is met.
 
 * The project's own equivalence job, as set up, decides neither release's
   routed netlist: on the routed 1.1 netlist against the patched RTL it ended
@@ -151,9 +211,10 @@ Open and known weaknesses:
   new cell reaches, and sign-off's `equiv` and `rtl` pass on both layouts.
 * The 1.1 change takes 1.3 ps of hold slack at FF (13.1 against 14.4 ps) on
   the path from `ahb_hready` into the replaced address check.
-* The patched bench's `edge_weights` run covers edge weights of 64 to 255 but
+* The 1.1 bench's `edge_weights` run covers edge weights of 64 to 255 but
   does not kill survivor 29, which needs edge strengths that the scene has
-  only beside the box interior.
+  only beside the box interior. The 1.2 bench's `edge_stripes` run kills it
+  (`doc/verification.rst`).
 * Release 1.1c: the scan enable tree of 1.0 and 1.1 is grouped at the first
   placement only, and the timing-driven placement leaves leaf nets of up to
   102 um there, within the slew limit. The derivative groups it again after
@@ -202,31 +263,41 @@ equivalence of the placed netlist with the RTL, the early sign-off on the
 placed layout, and the floorplan check; for release 1.1 it runs the
 sign-off command's lock, design, testbench, coverage and mutants on the
 patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
-RTL's synthesized netlist with that RTL; for release 1.1c it runs the
-derivative's flow through placement, its early sign-off on the placed layout
-and its floorplan check, once more with the keep-out of 1.0, which must
-fail. `make signoff` rebuilds release 1.0
-from a clean checkout to GDS, the layout picture and the hand-off views,
-builds the 1.1 change on that database (`make eco-build`: patched sources,
-synthesis, logic patch with its proof, layout change, GDS, picture and
-views) and release 1.1c on the compact outline (`make compact-build`),
-compares the final DEFs of 1.0 and 1.1 with the SHA-256 sums of their release
-builds (`make check-release-defs`, `flow/release_defs.sha256`) and sees that
-comparison fail on a changed copy, runs the whole sign-off of the three
-configurations, two side by side and the third once one of them has ended
-(options in `SIGNOFF_ARGS` for all, such as `--release`, and in
-`ECO_SIGNOFF_ARGS` for the change alone), then the project's own checks on
-the three final layouts (`make checks`, `make eco-checks` and `make
-compact-checks`: scan shift, four-state reset, clock tree and cell mix
-targets, floorplan), the SRAM path tables (`make sram-paths`, `make
-eco-sram-paths`, `make compact-sram-paths`) and the long regression on the
-patched RTL (`make long`), and fails if any of them fails. It took 2 h 52 min
-in the release run of 1.1c on 15 cores. The two sign-off runs side by
-side used up to 33 GB of memory together (sampled every 20 s in the
-release run of 1.1), and the machine had 37.4 GB in use at its peak in the
-release run of 1.1c (sampled every 60 s); a third sign-off run beside them was stopped by the
-system for want of memory. `make cases` regenerates the testbench's expected
-results from the reference model.
+RTL's synthesized netlist with that RTL; for release 1.2 it runs the
+testbench on the 1.2 sources (`signoff/scu_eco2.toml`), takes the spare-cell
+base (which reads the settings of 1.1c too, and stands in for the 1.1c
+placement) to its final layout, runs its early sign-off on the placed
+layout, its floorplan check and the reach of its islands (`make
+spares-reach`) on the placement, each once more on a bad input where it
+must fail, and proves the patch bound to the spares (`make eco2-patch`) and
+sees that proof fail with a spare on a wrong net (`make
+eco2-proof-negative`). `make signoff` rebuilds release 1.0 from a clean
+checkout to GDS, the layout picture and the hand-off views, builds the 1.1
+change on that database (`make eco-build`: patched sources, synthesis,
+logic patch with its proof, layout change, GDS, picture and views), release
+1.1c on the compact outline (`make compact-build`) and the release 1.2 base
+(`make spares-build`), compares the final DEFs of 1.0, 1.1, 1.1c and the
+base with the SHA-256 sums of their release builds (`make
+check-release-defs`, `flow/release_defs.sha256`) and sees that comparison
+fail on a changed copy, then builds the 1.2 change on the base (`make
+eco2-build`: patch on spares with its proof, metal-only layout, GDS, picture
+and views), runs the whole sign-off of the five configurations, never more
+than two side by side (options in `SIGNOFF_ARGS` for all, such as
+`--release`, and in `ECO_SIGNOFF_ARGS` for the 1.1 change alone), then the
+project's own checks on the five final layouts (`make checks`,
+`eco-checks`, `compact-checks`, `spares-checks` and `eco2-checks`: scan
+shift, four-state reset, clock tree and cell mix targets, floorplan), the
+reach of the base's islands, the SRAM path tables and the long regression
+on the RTL of 1.0, 1.1 and 1.2 (`make long`), and fails if any of them
+fails. `make signoff-one NAME=scu_spares` signs off one configuration while
+working. The release run of 1.1c, with three configurations, took 2 h 52
+min on 15 cores; one with five is expected to take four to five hours. Two
+sign-off runs side by side used up to 33 GB of memory together (sampled
+every 20 s in the release run of 1.1), and the machine had 37.4 GB in use
+at its peak in the release run of 1.1c (sampled every 60 s); a third
+sign-off run beside them was stopped by the system for want of memory.
+`make cases` regenerates the testbench's expected results from the
+reference model.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD, KLayout,
@@ -245,13 +316,14 @@ committed.
 | `model/` | reference model of a lane in Python |
 | `tests/` | expected results of the testbench runs with their generator, the own checks' benches, the long regression |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout stages (floorplan to GDS), IR, views and SRAM path scripts, their settings (those of release 1.1c in `flow/settings/compact`), and the SHA-256 sums of the release DEFs |
+| `flow/` | layout stages (floorplan to GDS), IR, views and SRAM path scripts, their settings (those of release 1.1c in `flow/settings/compact`, the spare islands of the 1.2 base in `flow/settings/spares`), and the SHA-256 sums of the release DEFs |
 | `views/` | generated hand-off views: abstract, SS, TT and FF timing models, pin order, scan chain list |
 | `views-1.1/` | the same views of the release 1.1 layout |
 | `views-1.1c/` | the same views of the release 1.1c layout |
-| `eco/` | release 1.1: RTL and testbench patches, the logic patch and layout change scripts, the change's make include |
+| `views-1.2-base/`, `views-1.2/` | the same views of the release 1.2 base and of release 1.2 |
+| `eco/` | releases 1.1 and 1.2: RTL and testbench patches, the logic patch and layout change scripts (for 1.2 the patch on spares and the metal-only layout), the changes' make includes |
 | `scripts/` | the project's own checks |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.1c, the specification's limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.1c, the 1.2 base and 1.2, the specification's limits |
 | `doc/` | plan, interface, floorplan, integration, verification, checks, design review |
 | `runs/` | table of runs and records of the runs that decided something |
