@@ -146,6 +146,19 @@ least +313.1 ps at SS, hold at least +17.3 ps at FF.
 Not checked
 -----------
 
+``make signoff`` with five configurations has not run with the sign-off
+command. It ran once with a stand-in for that command that only waits 20 s
+(at commit 88bb043): it rebuilt 1.0, 1.1, 1.1c and the base, found all four
+final DEFs equal to their release builds and the changed copy refused,
+built the 1.2 change, started the five runs two at a time, each next one as
+one ended, and ran the own checks, the reach report, the SRAM tables and
+the three long regressions. The scan, four-state and floorplan checks
+passed on all five layouts, the clock targets and SRAM tables on the base
+and 1.2, the reach report and all three long regressions too. It ended with
+``make signoff: FAIL``, as it must there, because the clock targets and
+SRAM tables of 1.0, 1.1 and 1.1c found no sign-off extraction in that build
+folder.
+
 The router's scratch session reports 112 markers, each between a joined net
 and one of its own pins that the session leaves out; the check of the whole
 layout after the splice is the one that counts. The phase_legal cone takes
