@@ -148,6 +148,39 @@ scan chains              16 chains over every scan flip-flop, none mixing clocks
                          shared between the domains by flop count
 =======================  ============================================================
 
+Spare reach
+-----------
+
+``make spares-reach`` (``scripts/spares_reach.tcl``) reads a DEF of the
+release 1.2 base (``REACH_DEF``, the final DEF by default) and counts the
+islands and spare cells by master, and their share of the cells and cell
+area without taps, fill and decaps. It then measures reach on a grid of
+0.54 um (two rows, ten sites) over the die. A grid cell is blocked when its
+centre lies in a macro outline or in an obstruction on all of M1 to M4, and
+placement halos can be crossed. From the cells of each spare master, a
+breadth-first search gives every grid cell under the centre line of a row
+segment (rows outside the macro halos and the placement blockages) its
+distance in steps times 0.54 um. Each master's worst distance and place is
+printed against ``REACH_LIMIT`` (20 um), and the check passes only when
+every master is within it. A missing DEF, no islands or no rows fail.
+
+``make spares-reach-negative`` removes the islands of the narrowest macro
+channel that holds any from a copy of the DEF and requires the same report
+to fail inside that channel. On the base of commit a8317e2 the channel
+between the lane 0 and lane 1 label macros, 12.4 um at worst with its
+islands, read 122 um without them.
+
+The release 1.2 change has three checks of its own build. ``make
+eco2-patch`` proves the base netlist with the bound spares equal to the
+resynthesized netlist at every endpoint a spare reaches, and ``make
+eco2-proof-negative`` moves one spare input to another net in a copy of the
+proof, which must then fail with a counterexample. ``make
+eco2-layout-negative`` leaves the joins of one net out of a copy of the
+spliced DEF, and the router's check of the whole layout must then report a
+violation and a wiring fault. ``make check-release-defs`` compares the final
+DEFs of 1.0, 1.1, 1.1c and the base with their release builds, and its
+negative run changes the die area of a copy, which it must refuse.
+
 Running the checks
 ------------------
 

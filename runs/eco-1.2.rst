@@ -60,7 +60,8 @@ the patched netlist with placement estimates at FF (``make
 eco2-hold-estimate``): the worst was 19.6 ps at ``net8091``, against a
 margin of 5 ps, so no hold fix was planned. The goals of
 ``signoff/scu_eco2.toml`` were set from that and the patch before the layout
-was built: no cell added, removed, resized or moved, and at most 33 rerouted
+that was signed off was built (trial builds of the layout script came
+earlier): no cell added, removed, resized or moved, and at most 33 rerouted
 nets (28 patch nets, 5 tie nets, and 2 for each of 0 hold fixes).
 
 Layout
