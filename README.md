@@ -189,9 +189,11 @@ sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
-* Release 1.2: the release run has not been made (see above). CI took
-  1,540 s on a clean clone of `6b9373d`, with a sign-off run beside it, over
-  the aim of about 20 minutes.
+* Release 1.2: the release run has not been made (see above).
+* CI passed on a clean clone of `cb04e76` with an empty HOME in 1,386 s
+  (23 min), with nothing else running, over the aim of about 20 minutes.
+  Its parts run one after another; the 1.2 base now goes to its final
+  layout, for the patch proof, where the 1.1c placement stood before.
 * Release 1.2 base: 138 islands and 1,932 spare cells (2.1% of the cells)
   against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
