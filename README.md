@@ -39,7 +39,7 @@ SRAM path tables. The figures below are from those runs and checks.
 
 ![layout of release 1.2, used spares marked](doc/layout-1.2.png)
 
-| target | specification | 1.1c | 1.2 base | 1.2 |
+| target | specification | 1.1c (release run of `2531fe3`) | 1.2 base (sign-off run 1 of `runs/spares-1.2.rst`, layout of `a8317e2`) | 1.2 (sign-off run 1 of `runs/eco-1.2.rst`, layout of `8780480`) |
 |---|---|---|---|---|
 | die, utilization | at most 68,100 um2; 65% at the start | 67,926 um2, 65.0% after scan, 67.7% final | same die, 68.0% final | same layout, metal only |
 | spare cells | reach at most 20 um in M1 to M4 | \- | 138 islands, 1,932 cells (2.1% of cells, 1.2% of cell area), reach at most 18.4 um | 11 used (3 INV, 1 NAND2, 2 NOR2, 1 AOI22, 4 OAI22) on 5 islands |
