@@ -190,10 +190,12 @@ sign-off run 7 at `70ef1bd`.
 Open and known weaknesses:
 
 * Release 1.2: the release run has not been made (see above).
-* CI passed on a clean clone of `cb04e76` with an empty HOME in 1,386 s
-  (23 min), with nothing else running, over the aim of about 20 minutes.
-  Its parts run one after another; the 1.2 base now goes to its final
-  layout, for the patch proof, where the 1.1c placement stood before.
+* CI with its parts one after another passed on a clean clone of `cb04e76`
+  with an empty HOME in 1,386 s (23 min), with nothing else running. With
+  three parts side by side (`make -j3 ci`) it passed on a clean clone of
+  `cc2c71f` with an empty HOME in 688 s, while the release build ran beside
+  it, so its time alone was not measured. Three parts side by side need
+  about three cores; on a machine with fewer the time is not known.
 * Release 1.2 base: 138 islands and 1,932 spare cells (2.1% of the cells)
   against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
@@ -257,9 +259,10 @@ Open and known weaknesses:
 
 The test command, run by CI on every landing, is
 
-    make ci
+    make -j3 ci
 
-It runs the sign-off command on the sources (lock, design, testbench,
+It runs up to three of its parts side by side, each with its own sign-off
+folder and log. It runs the sign-off command on the sources (lock, design, testbench,
 coverage and mutants), synthesis and the layout flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed layout, and the floorplan check; for release 1.1 it runs the
