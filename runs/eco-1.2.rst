@@ -144,12 +144,120 @@ skew 4.0 ps, insertion 114.1 and 75.3 ps; SLVT 4.2%, hold buffers 5.8%).
 The SRAM path table (``make eco2-sram-paths``) equals the base's: setup at
 least +313.1 ps at SS, hold at least +17.3 ps at FF.
 
+Release run
+-----------
+
+The release run of 1.2 was made from a fresh clone of commit 8ed4496, with
+an empty build folder (a link to an empty folder under ``/var/cache``) and
+an empty HOME, by ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--release``.
+It ended with ``make signoff: PASS`` (exit status 0) after
+4 h 44 min 35 s of wall-clock time. A first start from a clone in another folder
+was stopped after 26 min, four minutes into its first two sign-off runs,
+because from there the sign-off command's ``lock`` check had nothing to
+compare the project's limits with and read not applicable; the run
+recorded here is the second start, whose ``lock`` checks passed.
+
+* The builds took about 22 min: release 1.0 from synthesis to GDS, picture
+  and views, the 1.1 change on that database with its proof and the proof's
+  negative run, release 1.1c and the 1.2 base, each to GDS, picture and
+  views. ``check-release-defs`` passed (the final DEFs of 1.0, 1.1, 1.1c and
+  the base equal their release builds, 4695e132..., 496222db...,
+  10b0b559... and 61683aaa...), and its negative run failed on the DEF with
+  its die area changed, as it must. The 1.2 change was then built on the
+  base: the bound patch (3 endpoints, 11 spares, 39 pins, 33 nets) proved,
+  its proof failed with a spare on a wrong net as it must, and the
+  metal-only layout's final DEF has SHA-256 ``dd438d91...``, that of the
+  layout judged by the first sign-off run above. The clone's committed
+  views and pictures were left unchanged by the rebuild (``git status``
+  clean).
+* ``scu`` and ``scu-eco1`` ran side by side at ``-j 7`` each, 5,360 s and
+  5,301 s to their last check; ``scu-compact`` and ``scu-spares`` started
+  as they ended and took 5,016 s and 4,828 s; ``scu-eco2`` started when
+  the first of those ended and took 5,054 s.
+* The own checks on the five layouts, the reach report, the five SRAM path
+  tables and the long regressions on the RTL of 1.0, 1.1 and 1.2 took
+  about 10 min.
+
+Peak memory: the largest single process reached 13,620,224 KiB (maximum
+resident set size from ``/usr/bin/time``); memory in use on the machine,
+sampled every 20 s, peaked at 39,135 MiB (``free -m``), with two sign-off runs side by
+side.
+
+Verdicts, each with ``--release`` (the ``record`` check compared each
+configuration's 17 figures with its rows in ``runs/signoff.csv``):
+
+* ``SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, levels,
+  faults``
+* ``SIGNOFF PASS scu-eco1: 31 passed; not applicable: antenna, levels,
+  faults``
+* ``SIGNOFF PASS scu-compact: 30 passed; not applicable: frozen, antenna,
+  levels, faults``
+* ``SIGNOFF PASS scu-spares: 30 passed; not applicable: frozen, antenna,
+  levels, faults`` (29 in its ``--record`` run, whose ``record`` check had
+  no row to compare)
+* ``SIGNOFF PASS scu-eco2: 31 passed; not applicable: antenna, levels,
+  faults``: ``frozen`` 17 of 17 items with no change, ``goals`` cells added,
+  removed, resized and moved 0 (at most 0) and nets rerouted 33 (at most
+  33), ``mutants`` 30 of 30 caught (control 18 of 20), ``equiv`` and
+  ``record`` passed
+
+The verdict lines of ``scu-eco2`` in the release run::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 146 s
+    PASS  frozen       17 of 17 items passed, 209 s
+    PASS  grid         7 of 7 items passed, 227 s
+    PASS  parasitics   3 of 3 items passed, 234 s
+    PASS  electrical   19 of 19 items passed, 234 s
+    PASS  slack        36 of 36 items passed, 243 s
+    PASS  corners      11 of 11 items passed, 247 s
+    PASS  crossings    9 of 9 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 408 s
+    PASS  bench        16 of 16 items passed, 580 s
+    PASS  macros       11 of 11 items passed, 798 s
+    PASS  coverage     3 of 3 items passed, 801 s
+    PASS  exceptions   3 of 3 items passed, 885 s
+    PASS  clocks       16 of 16 items passed, 886 s
+    PASS  constrained  19 of 19 items passed, 886 s
+    PASS  sdc          21 of 21 items passed, 887 s
+    PASS  routing      6 of 6 items passed, 1076 s
+    PASS  power        4 of 4 items passed, 1266 s
+    PASS  equiv        6 of 6 items passed, 1403 s
+    PASS  ir           2 of 2 items passed, 1751 s
+    PASS  rtl          6 of 6 items passed, 1902 s
+    PASS  drc          3 of 3 items passed, 3642 s
+    PASS  mutants      2 of 2 items passed, 4129 s
+    PASS  gatesim      24 of 24 items passed, 5054 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scu-eco2: 31 passed; not applicable: antenna, levels, faults
+
+The own checks passed on all five layouts: scan shift through 16 chains
+(19,244 cells on 1.0, 1.1 and 1.1c, 19,382 on the base and 1.2), the
+four-state checks on RTL and netlist, the clock and cell-mix targets on
+sign-off's extraction (worst of SS and FF: ``clk`` skew 34.2, 34.2, 43.2,
+44.8 and 44.8 ps, insertion 275.9, 275.9, 280.7, 287.4 and 287.4 ps;
+SLVT 3.5, 3.5, 3.7, 4.2 and 4.2%; hold buffers 5.5, 5.5, 5.4, 5.8 and
+5.8%), and the floorplan checks with their negative runs. ``make
+spares-reach`` passed on the base. The five SRAM path tables gave setup of
+at least +351.2, +351.2, +311.3, +313.1 and +313.1 ps at SS and hold of at
+least +19.2, +19.2, +19.4, +17.3 and +17.3 ps at FF, the figures of the
+tables before them. The long regressions on the RTL of 1.0, 1.1 and 1.2
+passed their four runs each.
+
 Not checked
 -----------
 
-``make signoff`` with five configurations has not run with the sign-off
-command. It ran once with a stand-in for that command that only waits 20 s
-(at commit 88bb043): it rebuilt 1.0, 1.1, 1.1c and the base, found all four
+Before the release run, ``make signoff`` with five configurations ran once
+with a stand-in for the sign-off command that only waits 20 s (at commit
+88bb043): it rebuilt 1.0, 1.1, 1.1c and the base, found all four
 final DEFs equal to their release builds and the changed copy refused,
 built the 1.2 change, started the five runs two at a time, each next one as
 one ended, and ran the own checks, the reach report, the SRAM tables and

@@ -54,6 +54,16 @@ spares-1    (trial)     32         placed     +57.2    \- / \-               0  
 spares-2    a8317e2     32         routed     +32.5    +39.6 / +14.1        0         0      44,309       spares-1.2.rst
 sram-8      a8317e2     32         routed     +313.1   +98.7 / +17.3        0         \-     \-           spares-1.2.rst
 eco2-1      8780480     32         eco        +32.5    +39.6 / +14.1        0         0      44,309       eco-1.2.rst
+flow-13     8ed4496     32         routed     +64.7    +41.5 / +14.6        0         0      44,492       eco-1.2.rst
+eco-9       8ed4496     32         eco        +64.7    +41.0 / +11.6        0         0      \-           eco-1.2.rst
+compact-4   8ed4496     32         routed     +39.4    +38.8 / +13.8        0         0      44,103       eco-1.2.rst
+spares-3    8ed4496     32         routed     +32.5    +39.6 / +14.1        0         0      44,309       eco-1.2.rst
+eco2-2      8ed4496     32         eco        +32.5    +39.6 / +14.1        0         0      44,309       eco-1.2.rst
+sram-9      8ed4496     32         routed     +351.2   +96.4 / +19.2        0         \-     \-           eco-1.2.rst
+sram-10     8ed4496     32         eco        +351.2   +96.4 / +19.2        0         \-     \-           eco-1.2.rst
+sram-11     8ed4496     32         routed     +311.3   +98.1 / +19.4        0         \-     \-           eco-1.2.rst
+sram-12     8ed4496     32         routed     +313.1   +98.7 / +17.3        0         \-     \-           eco-1.2.rst
+sram-13     8ed4496     32         eco        +313.1   +98.7 / +17.3        0         \-     \-           eco-1.2.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run but fp-b, fp-c and
@@ -108,6 +118,16 @@ placement; spares-2 is the base with the fill islands, whose sign-off run is
 in its record, and sram-8 its SRAM path table on sign-off's extraction. Run
 eco2-1 is the metal-only change of release 1.2 on the spares-2 layout, timed
 on the flow's own extraction.
+
+Runs flow-13, eco-9, compact-4, spares-3, eco2-2 and sram-9 to sram-13 are
+the release run of 1.2, from a fresh clone of commit 8ed4496 with an empty
+build folder and HOME (``make signoff SIGNOFF_ARGS=--release``): flow-13
+rebuilt the flow-8 DEF byte for byte, eco-9 the eco-6 DEF, compact-4 the
+compact-2 DEF, spares-3 the spares-2 DEF (SHA-256 61683aaa...) and eco2-2
+the eco2-1 DEF (SHA-256 dd438d91...); sram-9 to sram-13 are the SRAM path
+tables of the five layouts, each with the figures of the table before it on
+the same layout. The five sign-off runs of that release are in
+``eco-1.2.rst``.
 
 Records:
 

@@ -14,9 +14,7 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-**Release 1.2 is built and each of its two configurations is signed off;
-its release run from a fresh clone has not been made yet.** Release 1.2
-gives the compact derivative a base with 138 islands of spare cells
+**Release 1.2 is commit `8ed4496`, signed off.** Release 1.2 gives the compact derivative a base with 138 islands of spare cells
 (`make spares-build`, settings in `flow/settings/spares`, configuration
 `signoff/scu_spares.toml`, views in `views-1.2-base/`, picture
 `doc/layout-1.2-base.png`, record `runs/spares-1.2.rst`), and then makes a
@@ -35,7 +33,24 @@ the change (`--record`, the layout of commit `8780480`) ended **SIGNOFF PASS scu
 Every own check passed on both layouts (scan shift through all 16 chains
 with the 138 spare flip-flops, four-state reset, clock and cell-mix targets,
 floorplan, reach of the islands at most 18.4 um against 20 um), as did the
-SRAM path tables. The figures below are from those runs and checks.
+SRAM path tables. From a fresh clone of `8ed4496` with an empty build
+folder and HOME, `make signoff SIGNOFF_ARGS=--release` ran for 4 h 44 min 35 s and
+ended with `make signoff: PASS`: it rebuilt releases 1.0, 1.1 and 1.1c and
+the base with their final DEFs equal to their release builds (the base's
+SHA-256 `61683aaa...`), built the change on the base (final DEF SHA-256
+`dd438d91...`, the layout of the change's first sign-off run), and gave
+**SIGNOFF PASS** for `scu` (30 passed), `scu-eco1` (31 passed),
+`scu-compact` (30 passed), `scu-spares` (30 passed) and `scu-eco2` (31
+passed), each with its figures equal to its recorded rows; every own check
+on the five layouts, the reach report, the five SRAM path tables and the
+long regressions on the RTL of 1.0, 1.1 and 1.2 passed. The five sign-off
+runs went two side by side; memory in use on the machine peaked at 39,135 MiB
+(`free -m`, sampled every 20 s), and the largest single process at
+13,620,224 KiB (maximum resident set size)
+(`runs/eco-1.2.rst`, release run). The figures below are from the recorded
+runs, which the release run's `record` checks compared. The commits after
+`8ed4496` change CI's parallel jobs, documents and records, no input of the
+layouts or of sign-off.
 
 ![layout of release 1.2, used spares marked](doc/layout-1.2.png)
 
@@ -179,17 +194,14 @@ commit `2aa6c07` gave SIGNOFF PASS for both configurations, and every own
 check passed on both layouts. Release 1.1c, the compact derivative, is
 signed off: its release run at commit `2531fe3` gave SIGNOFF PASS for all
 three configurations, and every own check passed on all three layouts.
-Release 1.2 is built: its base and its metal-only change each passed a
-full sign-off (`runs/spares-1.2.rst`, `runs/eco-1.2.rst`) and every own
-check, but the release run of all five configurations from a fresh clone
-(`make signoff SIGNOFF_ARGS=--release`) has not been made, so release 1.2
-has no release commit yet.
+Release 1.2, the spare-cell base and its metal-only change, is signed off:
+its release run at commit `8ed4496` gave SIGNOFF PASS for all five
+configurations, and every own check passed on all five layouts.
 The target figures below the release section are those of release 1.0,
 sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
-* Release 1.2: the release run has not been made (see above).
 * CI with its parts one after another passed on a clean clone of `cb04e76`
   with an empty HOME in 1,386 s (23 min), with nothing else running. With
   three parts side by side (`make -j3 ci`) it passed on a clean clone of
@@ -296,10 +308,11 @@ reach of the base's islands, the SRAM path tables and the long regression
 on the RTL of 1.0, 1.1 and 1.2 (`make long`), and fails if any of them
 fails. `make signoff-one NAME=scu_spares` signs off one configuration while
 working. The release run of 1.1c, with three configurations, took 2 h 52
-min on 15 cores; one with five is expected to take four to five hours. Two
+min on 15 cores; that of 1.2, with five, took 4 h 44 min 35 s. Two
 sign-off runs side by side used up to 33 GB of memory together (sampled
 every 20 s in the release run of 1.1), and the machine had 37.4 GB in use
-at its peak in the release run of 1.1c (sampled every 60 s); a third
+at its peak in the release run of 1.1c (sampled every 60 s) and 39,135 MiB
+in that of 1.2 (every 20 s); a third
 sign-off run beside them was stopped by the system for want of memory.
 `make cases` regenerates the testbench's expected results from the
 reference model.
