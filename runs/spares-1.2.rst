@@ -126,6 +126,21 @@ spares-reach`` passed on the final DEF. The SRAM path table
 hold into and out of the macros of at least +17.3 ps at FF (1.1c: +311.3
 and +19.4 ps).
 
+Release run
+-----------
+
+In the release run of 1.2 (from a fresh clone of commit 8ed4496, recorded
+in ``runs/eco-1.2.rst``) the base was rebuilt with the same final DEF
+(SHA-256 ``61683aaa...``), and its sign-off with ``--release`` took 4,828 s
+beside ``scu-compact`` and ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scu-spares: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``record`` check compared its 17 figures with the row of sign-off run 1
+and passed. The own checks on the rebuilt layout and ``make spares-reach``
+passed with the figures above.
+
 Not checked
 -----------
 
