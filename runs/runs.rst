@@ -152,4 +152,5 @@ Records:
 * ``spares-1.2.rst``: the spare-cell base of release 1.2: reach of the
   first islands and the fill step, its layout and its sign-off run.
 * ``eco-1.2.rst``: the metal-only change of release 1.2: the patch on
-  spares, its proof, the layout in M1 to M4 and its sign-off run.
+  spares, its proof, the layout in M1 to M4, its sign-off run and the
+  release run of 1.2.
