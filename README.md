@@ -206,8 +206,9 @@ Open and known weaknesses:
   with an empty HOME in 1,386 s (23 min), with nothing else running. With
   three parts side by side (`make -j3 ci`) it passed on a clean clone of
   `cc2c71f` with an empty HOME in 688 s, while the release build ran beside
-  it, so its time alone was not measured. Three parts side by side need
-  about three cores; on a machine with fewer the time is not known.
+  it, and on a clean clone of `3def539` with an empty HOME in 616 s with
+  nothing else running. Three parts side by side need about three cores; on
+  a machine with fewer the time is not known.
 * Release 1.2 base: 138 islands and 1,932 spare cells (2.1% of the cells)
   against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
