@@ -358,7 +358,7 @@ below through them. Those that held are listed with their fixes.
      - The plan says what must be routed but not how, and the flow's incremental routing redraws every changed net whole.
      - moderate
      - Each new connection is routed on M1 to M4 as a temporary net from the spare's pin to a point already on its net, with every other wire held, and merged into its net afterwards.
-     - ``scu-eco2`` ``frozen``, ``drc``, ``lvs`` and ``antenna``
+     - ``scu-eco2`` ``frozen``, ``drc`` and ``lvs`` (``antenna`` reads not applicable: the kit has no antenna rules)
    * - P15
      - Compared by structure, every cone that the base's repair touched differs from a fresh synthesis.
      - moderate
