@@ -15,6 +15,7 @@ all: ci
 -include flow/spares.mk
 -include eco/eco2.mk
 -include scripts/spares_reach.mk
+-include flow/r13.mk
 
 # expected results from the reference model
 cases:
