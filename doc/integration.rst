@@ -362,8 +362,9 @@ for 1.1 as it stands: 0x000 to 0x01C as in 1.0, ID at 0x020 (RO, value
 0x04200101: lanes 4, 32 seam positions, major revision 1, minor revision 1),
 0x024 to 0x0FC unmapped, the counters from 0x100. A write to ID is ignored
 with OKAY, a size other than 32 bits at 0x020 gets ERROR, and a read returns
-the value in its first data cycle whatever the state of either reset or of
-``clk``. Software that finds 0x020 unmapped (an ERROR response) talks to
+the value in its first data cycle during a core reset or with ``clk``
+stopped, and a data phase pending during the fabric reset is held as for
+every register. Software that finds 0x020 unmapped (an ERROR response) talks to
 release 1.0.
 
 Views. ``make eco-views`` writes the same set of views as ``make views``,

@@ -99,6 +99,9 @@ Framing errors
    * a ``sof`` pair that also carries ``eol`` (the frame opens and breaks at
      once, with no complete row).
 
+   A ``sof`` pair with ``eol`` in the middle of a frame counts two framing
+   errors: one ends the frame, the other breaks the frame it opens.
+
    On a framing error the current frame is abandoned. Its complete rows
    (those whose ``eol`` pair was taken) are flushed: each gets its label, and
    the last label carries ``label<k>_eof``. The broken row gets no label and
@@ -115,7 +118,9 @@ Flow control
      framing error or a disable leave the count);
    * the first pair of row *y* waits until the previous frame's label word
      for row *y* has been written (this matters for frames of one or two
-     sub-cell rows, or under label back-pressure);
+     sub-cell rows, or under label back-pressure). The frame before counts
+     here even if it was abandoned; a row that it never reached waits until
+     its last label word is written;
    * a ``sof`` pair waits until the previous frame has left the pixel-rate
      units, at most 64 cycles after that frame's last pair;
    * the lane is disabled, restarting or in reset.
@@ -243,16 +248,18 @@ event one core cycle after it happens.
 bit    name                meaning
 =====  ==================  ==========================================================
 3:0    APPLIED             lane *k* runs with the configuration of the last commit
-7:4    ACTIVE              lane *k* is enabled in the core (after the last arrival)
+7:4    ACTIVE              lane *k* runs or is restarting; an enable that arrives during a flush shows once the lane restarts
 8      CORE_RESET          ``rst_n`` is asserted (synchronized to ``hclk``)
 9      SENDING             a configuration transfer is pending or in flight
 10     SNAPSHOT_VALID      the counter snapshot has been refreshed since the fabric reset
 =====  ==================  ==========================================================
 
 STATUS bits 3:0 and 7:4 come from the counter snapshot, so they follow the
-core by the snapshot's refresh time (about 12 ``hclk`` cycles), and they read
-0 until SNAPSHOT_VALID is set. SENDING is high from a commit until the
-acknowledge of the transfer that carries it has fallen.
+core by at most 11 ``hclk`` cycles at the rated clocks (14.1 where
+synchronizer stages resolve a cycle late), the time from one copy in the
+core to the load of the next, and they read 0 until SNAPSHOT_VALID is set.
+SENDING is high from a commit until the acknowledge of the transfer that
+carries it has fallen.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +271,11 @@ and a transfer is pending, the committed set is copied into the send copy and
 sent to the core in one four-phase handshake. A commit made while a transfer
 is in flight is therefore sent once that transfer has finished, and registers
 written after a commit are never sent without another commit. The committed
-set is also sent after the fabric reset and after each core reset ends. Every
+set is also sent after the fabric reset and after each core reset ends. At
+the rated clocks a transfer started with the crossing idle has arrived, and
+SENDING reads 0, at most 9 ``hclk`` cycles after the commit's data cycle (12
+where synchronizer stages resolve a cycle late): request, acknowledge and
+their falls each cross two synchronizer stages. Every
 commit carries a 4-bit sequence number, and APPLIED compares it with the
 number that each lane last applied.
 
@@ -294,7 +305,9 @@ when the flush is done and its label FIFO is empty. When the enable rises, the
 gate opens, the lane is held in reset for 4 cycles, and it then waits for a
 ``sof``; its first frame has no valid previous frame. An enable that arrives
 during a flush is remembered, and the restart follows once the last label has
-been taken. The counters keep counting across a disable.
+been taken. The counters keep counting across a disable. A row or frame
+whose last pair is still in the buffer when the disable arrives is broken:
+it gets no label and counts no frame or framing error.
 
 Identification
 ~~~~~~~~~~~~~~

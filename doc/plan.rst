@@ -56,7 +56,9 @@ Each lane keeps a flag that says whether a valid previous frame exists, and
 that frame's height. The flag is set when a frame's last row is taken without
 a framing error. It is cleared by the core reset, by the lane's restart, by a
 framing error, and when a frame starts with another height than the previous
-one. A frame *has a previous frame* when the flag was set at its ``sof``. In a
+one. A frame *has a previous frame* when the flag was set at its ``sof``. A
+frame that starts with another height than the previous frame has no
+previous frame. In a
 frame without one, no sub-cell is moving, spreads are measured against
 references from the frame itself, the temporal term is zero, and every label
 is stored with a hysteresis count of 0.

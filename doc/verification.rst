@@ -327,9 +327,9 @@ Readings of the specification
   previous-frame flag like the others.
 * After a disable the driver stops offering pairs and starts the next frame
   with its ``sof`` once the lane is enabled again.
-* An enable that arrives while a flush is held by the blender sets
-  STATUS.ACTIVE at once. The testbench reads ACTIVE only when no flush is
-  pending.
+* An enable that arrives while a flush is held by the blender shows in
+  STATUS.ACTIVE once the lane restarts, after the last flushed label has
+  been taken. The testbench reads ACTIVE only when no flush is pending.
 * STATUS.APPLIED may lag the ``sof`` at the port by up to 64 cycles in the
   input buffer plus the snapshot refresh.
 
