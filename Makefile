@@ -28,7 +28,7 @@ bench:
 # continuous integration: sources, the flow through placement, equivalence,
 # the early sign-off on the placed layout, and the floorplan targets, then
 # the sources of release 1.1 and the equivalence of their netlist, and
-# release 1.2: its sources on the bench, the spare-cell base through the
+# release 1.2: its sources on the bench with coverage and mutants, the spare-cell base through the
 # flow (it reads the settings of release 1.1c too, which it stands in for
 # here), its early sign-off, floorplan and reach checks with their negative
 # runs, and the proof of the bound patch with its negative run. The parts
@@ -60,7 +60,7 @@ ci-spares-floorplan: ci-spares-flow
 	$(MAKE) spares-reach-negative REACH_DEF=build/spares/flow/place.def
 
 ci-eco2-signoff: eco2-sources
-	signoff run signoff/scu_eco2.toml --only lock,design,bench --out build/signoff/ci-scu-eco2
+	signoff run signoff/scu_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-scu-eco2
 
 ci-eco2-patch: ci-spares-flow eco2-synth
 	$(MAKE) eco2-patch

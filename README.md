@@ -282,7 +282,8 @@ placed layout, and the floorplan check; for release 1.1 it runs the
 sign-off command's lock, design, testbench, coverage and mutants on the
 patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
 RTL's synthesized netlist with that RTL; for release 1.2 it runs the
-testbench on the 1.2 sources (`signoff/scu_eco2.toml`), takes the spare-cell
+sign-off command's lock, design, testbench, coverage and mutants on the 1.2
+sources (`signoff/scu_eco2.toml`), takes the spare-cell
 base (which reads the settings of 1.1c too, and stands in for the 1.1c
 placement) to its final layout, runs its early sign-off on the placed
 layout, its floorplan check and the reach of its islands (`make
