@@ -220,7 +220,7 @@ diff -ru a/rtl/scu_lane_input.sv b/rtl/scu_lane_input.sv
    output logic                frame_has_prev,
  
    output logic                quiet,
-@@ -274,13 +276,22 @@
+@@ -274,13 +276,20 @@
  
    // frame configuration and previous frame
    always_ff @(posedge clk) begin
@@ -235,12 +235,10 @@ diff -ru a/rtl/scu_lane_input.sv b/rtl/scu_lane_input.sv
 +  // The lane runs with the configuration that arrived last once it has taken a
 +  // sof after the cycle that loaded it. A load clears the flag, also in the
 +  // cycle of a sof, since that sof copies the configuration before the load.
++  // So does every cycle in which the lane does not run: reset, restart, flush
++  // and off, whose gated clock would miss later loads.
 +  always_ff @(posedge clk) begin
-+    if (rst | cfg_load) begin
-+      applied <= 1'b0;
-+    end else if (start) begin
-+      applied <= 1'b1;
-+    end
++    applied <= enable & ~cfg_load & (applied | start);
 +  end
 +
    always_ff @(posedge clk) begin
