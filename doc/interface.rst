@@ -190,7 +190,7 @@ which has the logic of 1.1c, writes to the 18 read-only registers are
 ignored with OKAY. In release 1.0 address 0x020 is unmapped, so a write
 there gets ERROR, and a write to one of the other 17 is ignored with OKAY.
 
-In release 1.2 the ERROR response to a write to a read-only register does
+From release 1.2 the ERROR response to a write to a read-only register does
 not depend on the resets. The fabric reset takes effect two ``hclk`` edges
 after ``hrst_n`` falls. A write whose address phase is taken at that edge
 (to STATUS, for example) is held with ``ahb_hreadyout`` low and OKAY through
@@ -233,7 +233,7 @@ offset     name             type  fields
 0x014      SEAM_WEIGHTS     RW    [7:0] step penalty Ws, reset 32; [15:8] temporal weight Wt, reset 4
 0x018      MOTION_THRESH    RW    [7:0] mean threshold Tm, reset 4; [13:8] spread threshold Ts, reset 3
 0x01C      HYSTERESIS       RW    [2:0] motion set count Hs, reset 2; [6:4] motion clear count Hc, reset 3; [10:8] label count Hl, reset 2
-0x020      ID               RO    [7:0] minor revision, 1 (2 from release 1.2); [15:8] major revision, 1; [23:16] SEAM_POSITIONS of the build, 32; [27:24] lanes, 4
+0x020      ID               RO    [7:0] minor revision, 1 (2 in release 1.2, 3 in 1.3); [15:8] major revision, 1; [23:16] SEAM_POSITIONS of the build, 32; [27:24] lanes, 4
 0x100+16k  FRAMES<k>        RO    frames of lane *k* taken complete
 0x104+16k  LABELS<k>        RO    labels of lane *k* sent
 0x108+16k  STALLS<k>        RO    cycles of lane *k* with ``pix<k>_valid`` high and ``pix<k>_ready`` low
@@ -247,7 +247,7 @@ event one core cycle after it happens.
 =====  ==================  ==========================================================
 bit    name                meaning
 =====  ==================  ==========================================================
-3:0    APPLIED             lane *k* runs with the configuration of the last commit
+3:0    APPLIED             lane *k* runs with the configuration last sent: it has taken a ``sof`` since that set arrived
 7:4    ACTIVE              lane *k* runs or is restarting; an enable that arrives during a flush shows once the lane restarts
 8      CORE_RESET          ``rst_n`` is asserted (synchronized to ``hclk``)
 9      SENDING             a configuration transfer is pending or in flight
@@ -275,9 +275,22 @@ set is also sent after the fabric reset and after each core reset ends. At
 the rated clocks a transfer started with the crossing idle has arrived, and
 SENDING reads 0, at most 9 ``hclk`` cycles after the commit's data cycle (12
 where synchronizer stages resolve a cycle late): request, acknowledge and
-their falls each cross two synchronizer stages. Every
-commit carries a 4-bit sequence number, and APPLIED compares it with the
-number that each lane last applied.
+their falls each cross two synchronizer stages.
+
+In release 1.3 each lane holds one applied flag in the core. The lane sets
+it when its input unit takes a ``sof`` pair out of the two-entry buffer,
+which is when it copies the frame fields: up to 64 cycles after the port
+handshake, or later while flow control holds the ``sof``. The arrival of a
+configuration clears it, as does every cycle in which the lane does not run
+(core reset, restart, flush or off), and an arrival in the cycle of a
+``sof`` wins, since that ``sof`` copies the set before the arrival. The
+flags travel with the counter snapshot, and the register file shows them
+only while no transfer is pending or in flight and the core is out of
+reset. So after any number of commits and after either reset, APPLIED reads
+0 until the lane takes its next ``sof``, and it reads 1 at most 11 ``hclk``
+cycles (14.1) after the later of that ``sof`` and the fall of SENDING. In
+releases 1.0 to 1.2, APPLIED also reads 1 for a lane 16 commits behind, and
+after a reset for lanes that have taken no ``sof`` since.
 
 In the core, lane enables apply as soon as the configuration arrives. All
 other fields apply to whole frames: a lane copies them when it takes the
@@ -305,7 +318,7 @@ when the flush is done and its label FIFO is empty. When the enable rises, the
 gate opens, the lane is held in reset for 4 cycles, and it then waits for a
 ``sof``; its first frame has no valid previous frame. An enable that arrives
 during a flush is remembered, and the restart follows once the last label has
-been taken. The counters keep counting across a disable. A row or frame
+been taken, unless a later arrival has disabled the lane again. The counters keep counting across a disable. A row or frame
 whose last pair is still in the buffer when the disable arrives is broken:
 it gets no label and counts no frame or framing error.
 
@@ -322,6 +335,7 @@ release                                ID
 =====================================  ==============
 1.1, 1.1c and the base of 1.2          0x04200101
 1.2                                    0x04200102
+1.3                                    0x04200103
 =====================================  ==============
 
 ID is a constant. It has no reset and does not depend on the core, so a read
@@ -331,4 +345,4 @@ pending during the fabric reset is held and then completed as for every
 register. A write to ID changes no register, so ENABLE keeps its value and
 the next COMMIT starts no lane because of it. Like every write to a
 read-only register, it is ignored with OKAY in releases 1.1 and 1.1c and ends in
-ERROR in release 1.2.
+ERROR from release 1.2.

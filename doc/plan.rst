@@ -175,8 +175,9 @@ Frames and configuration
 ------------------------
 
 A lane copies its frame configuration (FRAME_HEIGHT, weights, thresholds,
-hysteresis counts, the commit sequence number and the previous-frame flag)
-when it takes a ``sof`` pair. Because a ``sof`` pair waits until the previous
+hysteresis counts and the previous-frame flag) when it takes a ``sof`` pair,
+and sets its applied flag, which the next arrival of a configuration clears
+(release 1.3; 1.0 to 1.2 copy a commit sequence number instead). Because a ``sof`` pair waits until the previous
 frame has left the input, cost, background and seam units, those units use
 that copy directly. The traceback, which lags by up to about 96 rows, receives
 the label hysteresis count and the previous-frame flag with every row it is
@@ -574,6 +575,73 @@ the outline and the clock tree, with M5 to M9 and V4 to V9 held. Its goals
 are set from the bound patch and its hold estimate before the layout is
 built: no cell added, removed, resized or moved, and at most as many
 rerouted nets as the patch has, plus the tie net of each island that it
-uses, plus two for each possible hold fix. ``make signoff`` builds and
-signs off 1.0, the 1.1 change, the 1.1c derivative, the base and the 1.2
-change.
+uses, plus two for each possible hold fix. At commit 8ed4496, ``make
+signoff`` builds and signs off 1.0, the 1.1 change, the 1.1c derivative, the
+base and the 1.2 change.
+
+Release 1.3: STATUS.APPLIED
+---------------------------
+
+Release 1.3 makes STATUS.APPLIED exact: bit *k* reads 1 only for a lane
+that has taken a ``sof`` since the configuration last sent arrived in the
+core, after any number of commits and after either reset (interface
+document, Registers and Configuration and commit). Everything else at the
+ports stays as in 1.2, and ID reads 0x04200103.
+
+==============================  ======================================  =======================================
+item                            1.0 to 1.2                              1.3
+==============================  ======================================  =======================================
+what a lane keeps               4-bit commit number, copied at ``sof``  applied flag: set by a ``sof``, cleared
+                                                                        by an arrival and while the lane does
+                                                                        not run (reset, restart, flush, off)
+crossing to ``hclk``            the numbers in the held copy and the    the flags in the held copy and the
+                                snapshot                                snapshot
+APPLIED[k]                      snapshot's number equals the            snapshot's flag, cleared while SENDING
+                                committed one                           is high or the core is in reset
+flip-flops                      60 (lanes, core link, held copy,        12 (lanes, held copy, snapshot)
+                                snapshot, send copy, committed set)
+==============================  ======================================  =======================================
+
+The core link's load of a configuration clears the lane flags in the same
+core cycle as it loads the lanes' configuration, so a ``sof`` in that cycle,
+which copies the set before the load, leaves its flag clear. A lane's flag
+also clears in every cycle in which the lane does not run: a ``sof`` taken
+in the cycle after an arrival that disables the lane sets it for one cycle,
+and once the lane is off its gated clock would miss later loads.
+
+A held copy taken before the load, or up to two core cycles after it, may
+carry a flag from before the arrival or that one-cycle flag. Its
+acknowledge rises before the transfer's acknowledge falls, which needs the
+register file to see the transfer's acknowledge (two ``hclk`` stages), drop
+its request, and the core to see that (two ``clk`` stages) and answer, so
+the register file loads such a copy while SENDING is still high, which
+clears the flags. Every copy that loads once SENDING has fallen was taken
+after the arrival.
+
+The mend removes the commit numbers and adds flip-flops in the four lanes,
+the core link's held copy and the register file, with a load line from the
+core link to each lane. A metal-only change on the 1.2 layout could remove
+nothing, and would have to build 12 loadable flip-flops with clears from
+spare scan flip-flops and gates on islands spread over the lanes and the
+core link. Release 1.3 is therefore a new layout:
+
+#. ``eco/rtl-1.3.patch`` is applied after ``eco/rtl.patch`` and
+   ``eco/rtl-1.2.patch`` to a copy of ``rtl/`` (``make r13-sources``), and the
+   result is synthesized with the settings of release 1.0.
+#. The netlist is taken from floorplan to GDS with the settings, outline,
+   floorplan, power grid and island placement of the 1.2 base
+   (``flow/settings/compact`` and ``flow/settings/spares``) in the build
+   folder ``build/r13`` (``make r13-build``). The islands stay for later
+   metal-only changes on 1.3, so the final DEF's SHA-256 is recorded at the
+   release (``flow/release_defs-1.3.sha256``).
+#. The testbench change is ``eco/tb-1.3.patch``, applied after
+   ``eco/tb-1.2.patch``.
+
+Release 1.3 has one sign-off configuration, ``scu-r13``
+(``signoff/scu_r13.toml``), with the limits of the block and of the
+derivative unchanged, and its views in ``views-1.3/``. ``make signoff``
+builds and signs off 1.3 alone. The builds of 1.0, 1.1c and the 1.2 base
+(``flow/compact.mk``, ``flow/spares.mk``) and the engineering changes of 1.1
+and 1.2 (their logic patches, layout changes and make includes in
+``eco/``) stay in the tree outside the build and CI; they run at commit
+8ed4496, whose ``make signoff`` builds and signs off all five.
