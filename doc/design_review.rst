@@ -379,3 +379,81 @@ below through them. Those that held are listed with their fixes.
      - minor
      - Every island whose flip-flop stands in the register file's region takes ``hclk``, except the second islands, which take ``clk``.
      - ``check-scan`` on the base (the ``hclk`` chain holds those spare flip-flops)
+
+Release 1.3
+-----------
+
+Release 1.3 changes how STATUS.APPLIED is made, so its section of the plan
+was reviewed on its own from the requirements, that section, the plan's
+sections on frames and configuration and on unit interfaces, and the
+interface document, by reading only. Q1 to Q3 came first, and Q4 to Q11
+from a second reading. Runs are those of the 1.3 bench (``eco/tb-1.3.patch``
+after the 1.2 bench), where every STATUS read is checked: APPLIED must be 0
+while SNAPSHOT_VALID is low or SENDING or CORE_RESET is high, and may be 1
+only for a lane that has taken a ``sof`` since the last commit or reset.
+``scu-r13`` names a check of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The documents bound the snapshot's age but not the rise of APPLIED after a commit: SENDING falls up to 9 (12) ``hclk`` cycles after the commit, the snapshot's flags are clear then, and the next load comes up to 11 (14.1) cycles later.
+     - moderate
+     - The interface gives the bound: APPLIED reads 1 at most 11 ``hclk`` cycles (14.1) after the later of the ``sof`` and the fall of SENDING.
+     - ``commit_frames`` (APPLIED low more than 160 ns, about 85 ``hclk`` cycles, after a frame used the commit fails; the bench does not judge the tighter bound), ``commit`` (0x4FF once settled)
+   * - Q2
+     - "Takes a ``sof``" means the port handshake in one place and the input unit taking the pair out of its buffer in another; a ``sof`` can wait there across an arrival and apply the new set, and one taken at the port in the cycle after an arrival that disables the lane must not leave the flag set.
+     - moderate
+     - The interface says the flag is set when the input unit takes the ``sof`` out of its buffer, when the frame fields are copied, and that it clears in every cycle in which the lane does not run.
+     - ``commit_frames`` (the frame that used each commit is found from its labels, with ``sof`` 0 to 11 ``clk`` cycles after the commit); the ``sof`` in the cycle after a disabling arrival is reached by no run
+   * - Q3
+     - An enable that arrives during a flush "is remembered", and nothing says whether a later disable cancels it.
+     - minor
+     - The interface says a later arrival that disables the lane cancels it, as the design does (the flush ends in the state that the enable then has).
+     - no run sends an enable and then a disable during one flush
+   * - Q4
+     - If the register file masked the snapshot's flags with SENDING instead of clearing them, a copy loaded just before the arrival would show APPLIED = 1 between the fall of SENDING and the next load.
+     - serious
+     - The design clears the snapshot's flags in every ``hclk`` cycle with a transfer pending or in flight or CORE_RESET high, a clear winning over a load, and the interface says so.
+     - every STATUS read in every run; the window after the fall of SENDING is reached by chance only
+   * - Q5
+     - A STATUS read whose data cycle follows a COMMIT's could return SENDING = 0 and the old APPLIED, and a driver polling SENDING would go on before anything was sent.
+     - serious
+     - Read data come from the state in the data cycle, in which the commit's pending transfer is already set, so that read gives SENDING = 1 and APPLIED = 0; the interface says so.
+     - ``commit`` (STATUS issued directly after two commits must read SENDING high; the per-read check judges APPLIED)
+   * - Q6
+     - A commit in the cycle in which a transfer starts could be lost if the start cleared the pending mark after the commit set it.
+     - moderate
+     - The commit's mark wins, so the set is carried by the next transfer; the interface says that commits in that cycle merge as during a transfer.
+     - ``commit`` (a second COMMIT while the first crosses), not at that exact cycle
+   * - Q7
+     - "A commit made while a transfer is in flight is sent" is wrong for all but the last: a disable and an enable committed during one transfer never reach the lane.
+     - moderate
+     - The interface says that such commits merge and that a disable and an enable reach the lane only with SENDING read low between their commits.
+     - ``commit`` (labels judged against the set that arrives after a second COMMIT while the first crosses)
+   * - Q8
+     - A reset on one side could clear a send copy or held copy while the other side samples it, giving a torn set or snapshot.
+     - moderate
+     - Neither copy nor the snapshot has a reset (review R2); no change.
+     - ``fabric_reset``, ``core_reset`` (as for R2)
+   * - Q9
+     - During a core reset the snapshot is not refreshed, so ACTIVE keeps its last value however long the reset, which the STATUS text did not say.
+     - moderate
+     - The interface says that ACTIVE keeps its last value during a core reset; APPLIED reads 0 then.
+     - APPLIED by every STATUS read during the resets of ``core_reset``; no run checks ACTIVE during a core reset
+   * - Q10
+     - ACTIVE during a disable flush was not given.
+     - minor
+     - The interface says ACTIVE reads 0 while a lane flushes after a disable.
+     - no run: the bench reads ACTIVE only when no flush is pending
+   * - Q11
+     - Wording: the reset table's "asynchronous assertion" against the synchronized reset, STATUS in the first data cycle after each reset, the rounding of 14.1, the plan's "32, 48 or 64" against "32 to 64" seam positions, and the style of the unit interfaces section.
+     - minor
+     - Not changed in release 1.3.
+     - none

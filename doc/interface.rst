@@ -258,8 +258,10 @@ STATUS bits 3:0 and 7:4 come from the counter snapshot, so they follow the
 core by at most 11 ``hclk`` cycles at the rated clocks (14.1 where
 synchronizer stages resolve a cycle late), the time from one copy in the
 core to the load of the next, and they read 0 until SNAPSHOT_VALID is set.
-SENDING is high from a commit until the acknowledge of the transfer that
-carries it has fallen.
+The snapshot is not refreshed during a core reset, so ACTIVE then keeps its
+last value. ACTIVE reads 0 while a lane flushes after a disable. SENDING is
+high from a commit until the acknowledge of the transfer that carries it has
+fallen.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,9 +270,11 @@ Register writes change only the register file. A write to COMMIT copies
 ENABLE and the frame, weight, threshold and hysteresis registers into the
 committed set and marks a transfer as pending. Whenever the crossing is idle
 and a transfer is pending, the committed set is copied into the send copy and
-sent to the core in one four-phase handshake. A commit made while a transfer
-is in flight is therefore sent once that transfer has finished, and registers
-written after a commit are never sent without another commit. The committed
+sent to the core in one four-phase handshake. Commits made while a transfer
+is in flight, or in the cycle in which one starts, merge: the set committed
+last is sent once that transfer has finished, so a disable and an enable of
+the same lane reach it only with SENDING read low between their commits.
+Registers written after a commit are never sent without another commit. The committed
 set is also sent after the fabric reset and after each core reset ends. At
 the rated clocks a transfer started with the crossing idle has arrived, and
 SENDING reads 0, at most 9 ``hclk`` cycles after the commit's data cycle (12
@@ -284,9 +288,10 @@ handshake, or later while flow control holds the ``sof``. The arrival of a
 configuration clears it, as does every cycle in which the lane does not run
 (core reset, restart, flush or off), and an arrival in the cycle of a
 ``sof`` wins, since that ``sof`` copies the set before the arrival. The
-flags travel with the counter snapshot, and the register file shows them
-only while no transfer is pending or in flight and the core is out of
-reset. So after any number of commits and after either reset, APPLIED reads
+flags travel with the counter snapshot. The register file clears the
+snapshot's flags in every ``hclk`` cycle in which a transfer is pending or
+in flight or CORE_RESET is high, a clear winning over a load, and APPLIED
+reads 0 while SENDING is high, from the data cycle after a COMMIT's on. So after any number of commits and after either reset, APPLIED reads
 0 until the lane takes its next ``sof``, and it reads 1 at most 11 ``hclk``
 cycles (14.1) after the later of that ``sof`` and the fall of SENDING. In
 releases 1.0 to 1.2, APPLIED also reads 1 for a lane 16 commits behind, and
