@@ -480,3 +480,9 @@ placement and before the chains are stitched, so the chain order, the
 scan-enable tree and the clock tree all include the spare flip-flops.
 Timing-driven placement and legalization then place the other cells
 around the fixed islands.
+
+Release 1.3 is laid out on this floorplan as it stands: the compact
+outline, macro placement, keep-out, power grid and island placement of the
+1.2 base, read from the same settings, with the 1.3 netlist. Its islands
+stand where the base's do, and its reach report reads the same worst
+point (18.36 um).

@@ -484,3 +484,30 @@ Power and timing. The base's sign-off read 1.36% (9.5 mV) of static IR drop
 on VDD and 1.41% (9.9 mV) on VSS, and 162.2 mW on the testbench workload at
 TT. Its timing models come from the same scripts and corners as those of
 1.1c.
+
+Release 1.3
+-----------
+
+Release 1.3 (views in ``views-1.3/``) is a new layout of the 1.2 logic with
+STATUS.APPLIED mended, on the outline, floorplan, power grid and spare
+islands of the 1.2 base. Ports, pin shapes, pin order, keep-out, power
+straps, clocks, modes and port budgets are those of 1.2
+(``scu_pins.csv`` is unchanged); the chain lengths in
+``scu_scan_chains.csv`` differ, since the logic has 48 flip-flops fewer.
+The spare islands (138, as in the base, names beginning with ``spare_``)
+stay unused for later metal-only changes. A chip that has taped out 1.2
+needs a full mask set for 1.3.
+
+Software. STATUS.APPLIED bit *k* reads 1 only once lane *k* has taken a
+``sof`` after the configuration last sent arrived, and reads 0 while
+SENDING is high, during a core reset, after either reset and after any
+commit until that ``sof`` (interface document, Configuration and commit).
+A driver that waits for APPLIED after a COMMIT therefore waits for the
+lane's next frame; one that polled APPLIED on 1.2 after 16 commits or after
+a reset could see 1 early. ID reads 0x04200103. Every other access behaves
+as in 1.2.
+
+Power and timing. The sign-off of 1.3 read 1.28% (8.9 mV) of static IR
+drop on VDD and 1.33% (9.3 mV) on VSS, and @POWER@ mW on the testbench
+workload at TT. Its timing models come from the same scripts and corners as
+those of 1.2.

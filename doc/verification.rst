@@ -503,6 +503,91 @@ reset ends. A copy with bit 10 of the top edge digit product held at 0 in
 every lane passed edge_weights and failed edge_stripes at lane 0, label 1.
 None of these copies is kept.
 
+Release 1.3
+-----------
+
+Release 1.3 sets STATUS.APPLIED only for a lane that has taken a ``sof``
+since the configuration last sent arrived, and reads ID as 0x04200103
+(interface document, Registers and Configuration and commit). Its bench is
+that of release 1.2 with ``eco/tb-1.3.patch`` applied after
+``eco/tb-1.2.patch`` to the copies in ``build/r13/`` (``make r13-sources``),
+which also applies ``eco/rtl-1.3.patch`` to the RTL there. Every run of
+release 1.2 stays, with the same plusargs, and expects ID 0x04200103. The
+checks below are added to existing runs, since the bench has its twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - every STATUS read, every run
+     - APPLIED is 0 while SNAPSHOT_VALID is low or SENDING or CORE_RESET is
+       high; a lane may read APPLIED = 1 only if it has taken a ``sof`` at
+       the port since the last commit, core reset or fabric reset, where for
+       a commit the ``sof`` may come up to 160 ns (the bench's snapshot
+       allowance) before it, since it can wait in the input buffer and still
+       apply the new set; reads within 6 ``hclk`` cycles of the event are not
+       judged
+   * - reads after a reset
+     - STATUS reads APPLIED = 0 besides the lanes, pending and reset bits
+       that it checked before
+   * - ``commit``: commits without a frame
+     - after its frames STATUS reads 0x4FF once settled; then 17 commits,
+       each with a new step weight and no ``sof``, and STATUS reads 0x4F0
+       once settled after each (settled: SENDING low, SNAPSHOT_VALID high,
+       and 160 ns more)
+   * - ``core_reset``: core resets at every commit count
+     - after its frames STATUS reads 0x4FF once settled; then 17 core
+       resets of the minimum length, each of the last 16 after one more
+       commit, so that they meet every commit count modulo 16, and STATUS
+       reads 0x4F0 once settled after each
+   * - ``fabric_reset``: before any ``sof``
+     - after its frames STATUS reads 0x4FF once settled; then 0x400 after a
+       fabric reset alone, and 0x400 after both resets
+   * - changed expectation
+     - ID 0x04200103 in every run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``signoff run signoff/scu_r13.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items
+   * - the 1.3 bench on the 1.2 RTL
+     - FAIL, every run with ``ID reads 0x04200102, expected 0x04200103``
+   * - the 1.3 bench on the 1.2 RTL with only the expected ID changed back
+     - FAIL in enable, core_reset and previous_frame (``APPLIED high with
+       SNAPSHOT_VALID low or SENDING or CORE_RESET high``, 0x5F4 or 0x5FF
+       read while the core reset is seen), and in fabric_reset, commit and
+       registers (``lane 0: STATUS.APPLIED high with no sof since the commit
+       or reset``, after the fabric reset at 42.669 ns, after the 16th
+       commit without a frame at 370,811 ns, and after the power-up reset)
+
+The runs on the 1.2 RTL used a sign-off configuration of their own in the
+build folder (``make r13-sources R13_DIR=build/r12x`` with the 1.2 RTL
+patches and the 1.3 bench patch), which is not kept. With the per-read
+checks taken out as well, the end-of-run checks fail on the 1.2 RTL by
+themselves: ``commit 16 without a sof: STATUS reads 0x000004ff, expected
+0x000004f0``, ``core reset 1 commits after the last frames`` with the same
+values, and 0x40F after the resets in fabric_reset and registers.
+
+Not covered in release 1.3:
+
+* A ``sof`` taken in the cycle after an arrival that disables its lane,
+  which sets the flag for one cycle before the lane stops running; the
+  case depends on the arrival cycle, which the ports do not show.
+* The rise of APPLIED against its bound of 11 ``hclk`` cycles after the
+  later of the ``sof`` and the fall of SENDING; the bench allows 160 ns.
+* In ``core_reset``, the reset at a commit count of 0 modulo 16 starts from
+  APPLIED already cleared by that commit; a reset that clears APPLIED = 1
+  is met at a count of 15 and by the resets inside the run.
+* The twelve runs took about 53 s in sign-off's bench on a loaded machine
+  (``previous_frame`` alone 15 to 20 s), over the bench's budget of 40 s,
+  as they did in release 1.2.
+
 Not covered
 -----------
 

@@ -64,10 +64,14 @@ sram-10     8ed4496     32         eco        +351.2   +96.4 / +19.2        0   
 sram-11     8ed4496     32         routed     +311.3   +98.1 / +19.4        0         \-     \-           eco-1.2.rst
 sram-12     8ed4496     32         routed     +313.1   +98.7 / +17.3        0         \-     \-           eco-1.2.rst
 sram-13     8ed4496     32         eco        +313.1   +98.7 / +17.3        0         \-     \-           eco-1.2.rst
+r13-1       30e4ae1     32         routed     +28.7    +38.6 / +13.9        0         0      44,615       r13-1.3.rst
+r13-2       96195c5     32         routed     +47.1    +39.3 / +14.0        0         0      44,579       r13-1.3.rst
+sram-14     96195c5     32         routed     +340.0   +100.6 / +18.7       0         \-     \-           r13-1.3.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run but fp-b, fp-c and
-spares-2 (2 tracks on M6, cleared by detailed routing, as its record says).
+spares-2 (2 tracks on M6, cleared by detailed routing, as its record says)
+and r13-1 and r13-2 (4 tracks on M6, cleared the same way).
 Placed worst setup slack at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 (flow-3), against the plan's bound of -47 ps.
 
@@ -129,6 +133,12 @@ tables of the five layouts, each with the figures of the table before it on
 the same layout. The five sign-off runs of that release are in
 ``eco-1.2.rst``.
 
+Runs r13-1 and r13-2 are the layouts of release 1.3 on the outline and
+islands of the 1.2 base (``make r13-build``): r13-1 with the first form of
+the lane's applied flag, r13-2 with the flag cleared whenever the lane does
+not run, the layout signed off; sram-14 is its SRAM path table on sign-off's
+extraction.
+
 Records:
 
 * ``synth-first.rst``: the first synthesis at 32, 48 and 64 positions and the
@@ -154,3 +164,5 @@ Records:
 * ``eco-1.2.rst``: the metal-only change of release 1.2: the patch on
   spares, its proof, the layout in M1 to M4, its sign-off run and the
   release run of 1.2.
+* ``r13-1.3.rst``: release 1.3: the fault in 1.2's APPLIED, the first
+  layout and the flag's clear, the layout, its bench and sign-off run.

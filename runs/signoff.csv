@@ -59,6 +59,21 @@ scu-eco2,setup_slack_ns,0.038632
 scu-eco2,synth_cells,71284
 scu-eco2,timed_endpoints,100629
 scu-eco2,wire_length_um,596417
+scu-r13,bench_label_latency_rows,64.06
+scu-r13,bench_pairs_per_cycle,3.9996
+scu-r13,cell_area_um2,13847.6
+scu-r13,core_area_um2,65673
+scu-r13,die_area_um2,67926.5
+scu-r13,excepted_endpoints,2404
+scu-r13,exceptions,13
+scu-r13,hold_slack_ns,0.013937
+scu-r13,max_delays_ns,0.941
+scu-r13,period_ns,0.941
+scu-r13,power_mw,161.884
+scu-r13,setup_slack_ns,0.053369
+scu-r13,synth_cells,70927
+scu-r13,timed_endpoints,100407
+scu-r13,wire_length_um,578066
 scu-spares,bench_label_latency_rows,64.06
 scu-spares,bench_pairs_per_cycle,3.9996
 scu-spares,cell_area_um2,13906.6
