@@ -135,6 +135,6 @@ DRC, LVS          0, clean                    0, clean
 Survivor 102 is the one read in ``mutants-reading.rst``. Survivor 8 is bit 1
 of the motion clear count in the core's applied configuration stuck at 0,
 so a clear count of 3 acts as 1 and 2 as 0: no run lets a moving flag live
-through a still frame with a clear count that has that bit set. The 1.2
-draw did not take this bit, since the commit number sat at the other end of
-the configuration word.
+through a still frame with a clear count that has that bit set. The draws
+of 1.0 to 1.2 did not contain this mutant; the 1.3 change to the
+configuration word and the core link moved the draw.

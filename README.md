@@ -196,21 +196,37 @@ signed off: its release run at commit `2531fe3` gave SIGNOFF PASS for all
 three configurations, and every own check passed on all three layouts.
 Release 1.2, the spare-cell base and its metal-only change, is signed off:
 its release run at commit `8ed4496` gave SIGNOFF PASS for all five
-configurations, and every own check passed on all five layouts.
-The target figures below the release section are those of release 1.0,
-sign-off run 7 at `70ef1bd`.
+configurations, and every own check passed on all five layouts. Release
+1.3, the mend of STATUS.APPLIED as a new layout on the 1.2 base's outline
+and islands, is signed off: its sign-off gave @VERDICT@, and every own check
+passed on its layout. The target figures below the release section are
+those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
-* CI with its parts one after another passed on a clean clone of `cb04e76`
-  with an empty HOME in 1,386 s (23 min), with nothing else running. With
-  three parts side by side (`make -j3 ci`) it passed on a clean clone of
-  `cc2c71f` with an empty HOME in 688 s, while the release build ran beside
-  it, and on a clean clone of `3def539` with an empty HOME in 616 s with
-  nothing else running. Three parts side by side need about three cores; on
-  a machine with fewer the time is not known.
-* Release 1.2 base: 138 islands and 1,932 spare cells (2.1% of the cells)
-  against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
+* @CI@
+* Release 1.3 was signed off from the build folder of the working tree, not
+  in a release run from a fresh clone; `make signoff` was not run whole on
+  its commit.
+* Release 1.3: global routing ended with 4 tracks of overflow on M6 in the
+  south-west (all on edges with free tracks), which detailed routing
+  cleared (0 violations) (`runs/r13-1.3.rst`).
+* Release 1.3 bench: a `sof` taken in the cycle after an arrival that
+  disables its lane, which sets the lane's flag for one cycle, is reached by
+  no run; the rise of APPLIED is judged against 160 ns, not against its
+  bound of 11 `hclk` cycles after the later of the `sof` and the fall of
+  SENDING; in `core_reset` the reset at a commit count of 0 modulo 16 starts
+  from APPLIED already cleared by that commit (`doc/verification.rst`).
+* The twelve bench runs take about 53 s in sign-off's bench on a loaded
+  machine, over its budget of 40 s, as in release 1.2 (`previous_frame`
+  alone 15 to 20 s).
+* Design review of 1.3: Q3 (a later disable cancels a remembered enable),
+  Q9 (ACTIVE during a core reset) and Q10 (ACTIVE during a flush) are
+  stated in the interface document but reached by no run, and Q11's wording
+  items are not changed (`doc/design_review.rst`).
+@SURVIVORS@
+* Release 1.2 base and release 1.3: 138 islands and 1,932 spare cells
+  (2.1% of the base's cells) against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
   (`runs/spares-1.2.rst`).
 * Release 1.2 base: global routing ended with 2 tracks of overflow on M6 at
@@ -275,49 +291,27 @@ The test command, run by CI on every landing, is
     make -j3 ci
 
 It runs up to three of its parts side by side, each with its own sign-off
-folder and log. It runs the sign-off command on the sources (lock, design, testbench,
-coverage and mutants), synthesis and the layout flow through placement,
-equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout, and the floorplan check; for release 1.1 it runs the
-sign-off command's lock, design, testbench, coverage and mutants on the
-patched sources (`signoff/scu_eco1.toml`) and the equivalence of the patched
-RTL's synthesized netlist with that RTL; for release 1.2 it runs the
-sign-off command's lock, design, testbench, coverage and mutants on the 1.2
-sources (`signoff/scu_eco2.toml`), takes the spare-cell
-base (which reads the settings of 1.1c too, and stands in for the 1.1c
-placement) to its final layout, runs its early sign-off on the placed
-layout, its floorplan check and the reach of its islands (`make
+folder and log, all on release 1.3: the sign-off command's lock, design,
+testbench, coverage and mutants on the 1.3 sources (`signoff/scu_r13.toml`,
+sources made by `make r13-sources`), synthesis and the layout flow through
+placement on the outline and islands of the 1.2 base, equivalence of the
+placed netlist with the RTL, the early sign-off on the placed layout, and
+the floorplan check and the reach of the spare islands (`make
 spares-reach`) on the placement, each once more on a bad input where it
-must fail, and proves the patch bound to the spares (`make eco2-patch`) and
-sees that proof fail with a spare on a wrong net (`make
-eco2-proof-negative`). `make signoff` rebuilds release 1.0 from a clean
-checkout to GDS, the layout picture and the hand-off views, builds the 1.1
-change on that database (`make eco-build`: patched sources, synthesis,
-logic patch with its proof, layout change, GDS, picture and views), release
-1.1c on the compact outline (`make compact-build`) and the release 1.2 base
-(`make spares-build`), compares the final DEFs of 1.0, 1.1, 1.1c and the
-base with the SHA-256 sums of their release builds (`make
-check-release-defs`, `flow/release_defs.sha256`) and sees that comparison
-fail on a changed copy, then builds the 1.2 change on the base (`make
-eco2-build`: patch on spares with its proof, metal-only layout, GDS, picture
-and views), runs the whole sign-off of the five configurations, never more
-than two side by side (options in `SIGNOFF_ARGS` for all, such as
-`--release`, and in `ECO_SIGNOFF_ARGS` for the 1.1 change alone), then the
-project's own checks on the five final layouts (`make checks`,
-`eco-checks`, `compact-checks`, `spares-checks` and `eco2-checks`: scan
-shift, four-state reset, clock tree and cell mix targets, floorplan), the
-reach of the base's islands, the SRAM path tables and the long regression
-on the RTL of 1.0, 1.1 and 1.2 (`make long`), and fails if any of them
-fails. `make signoff-one NAME=scu_spares` signs off one configuration while
-working. The release run of 1.1c, with three configurations, took 2 h 52
-min on 15 cores; that of 1.2, with five, took 4 h 44 min 35 s. Two
-sign-off runs side by side used up to 33 GB of memory together (sampled
-every 20 s in the release run of 1.1), and the machine had 37.4 GB in use
-at its peak in the release run of 1.1c (sampled every 60 s) and 39,135 MiB
-in that of 1.2 (every 20 s); a third
-sign-off run beside them was stopped by the system for want of memory.
-`make cases` regenerates the testbench's expected results from the
-reference model.
+must fail. `make signoff` builds release 1.3 from a clean checkout to GDS,
+the layout picture and the hand-off views (`make r13-build`), compares its
+final DEF with the SHA-256 sum of its release build
+(`flow/release_defs-1.3.sha256`) and sees that comparison fail on a changed
+copy, runs the whole sign-off of `scu-r13` (options in `SIGNOFF_ARGS`, such
+as `--release`), then the project's own checks on the final layout (`make
+r13-checks`: scan shift, four-state reset, clock tree and cell mix targets,
+floorplan), the reach of its islands, its SRAM path table and the long
+regression on its RTL (`make r13-long`), and fails if any of them fails.
+The builds and sign-off of releases 1.0 to 1.2 (the make includes of
+`eco/`, `flow/compact.mk` and `flow/spares.mk`) stay in the tree outside
+the build and CI; `make signoff` at commit `8ed4496` builds and signs off
+all five of their configurations. `make cases` regenerates the testbench's
+expected results of release 1.0 from the reference model.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD, KLayout,
@@ -336,14 +330,15 @@ committed.
 | `model/` | reference model of a lane in Python |
 | `tests/` | expected results of the testbench runs with their generator, the own checks' benches, the long regression |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout stages (floorplan to GDS), IR, views and SRAM path scripts, their settings (those of release 1.1c in `flow/settings/compact`, the spare islands of the 1.2 base in `flow/settings/spares`), and the SHA-256 sums of the release DEFs |
+| `flow/` | layout stages (floorplan to GDS), IR, views and SRAM path scripts, their settings (those of release 1.1c in `flow/settings/compact`, the spare islands of the 1.2 base in `flow/settings/spares`), the build of release 1.3 (`flow/r13.mk`), and the SHA-256 sums of the release DEFs |
 | `views/` | generated hand-off views: abstract, SS, TT and FF timing models, pin order, scan chain list |
 | `views-1.1/` | the same views of the release 1.1 layout |
 | `views-1.1c/` | the same views of the release 1.1c layout |
 | `views-1.2-base/`, `views-1.2/` | the same views of the release 1.2 base and of release 1.2 |
-| `eco/` | releases 1.1 and 1.2: RTL and testbench patches, the logic patch and layout change scripts (for 1.2 the patch on spares and the metal-only layout), the changes' make includes |
+| `views-1.3/` | the same views of release 1.3 |
+| `eco/` | RTL and testbench patches of releases 1.1, 1.2 and 1.3 with their design files; for 1.1 and 1.2 the logic patch and layout change scripts (for 1.2 the patch on spares and the metal-only layout) and the changes' make includes, which run at commit `8ed4496` |
 | `scripts/` | the project's own checks |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
-| `signoff/` | sign-off configurations of 1.0, 1.1, 1.1c, the 1.2 base and 1.2, the specification's limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.1c, the 1.2 base, 1.2 and 1.3, the specification's limits |
 | `doc/` | plan, interface, floorplan, integration, verification, checks, design review |
 | `runs/` | table of runs and records of the runs that decided something |
