@@ -10,9 +10,55 @@ seam, and traces back one seam label per row to the blender. A register file
 on the fabric clock (AHB-Lite) holds the configuration and the counters. The
 block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
-![layout](doc/layout.png)
+![layout of release 1.3](doc/layout-1.3.png)
 
 ## Release
+
+**Release 1.3 is commit `5329e2d`, signed off.** It mends STATUS.APPLIED: bit
+*k* now reads 1 only for a lane that has taken a `sof` since the
+configuration last sent arrived in the core, after any number of commits and
+after either reset (in 1.2 it also read 1 for a lane 16 commits behind, and
+for lanes with no `sof` after a reset), and ID reads 0x04200103. Each lane
+keeps one applied flag, which the held copy and the snapshot carry to the
+register file in place of the 4-bit commit numbers (`doc/plan.rst`, Release
+1.3). The RTL and bench changes are `eco/rtl-1.3.patch` and
+`eco/tb-1.3.patch`, applied after the 1.1 and 1.2 patches (`make
+r13-sources`). Since the mend removes flip-flops and adds others in every
+lane, it is a new layout, not a spare-cell change: the patched RTL is
+synthesized with the 1.0 settings and taken from floorplan to GDS with the
+settings, outline, floorplan, power grid and spare islands of the 1.2 base
+(`make r13-build`, `flow/r13.mk`, configuration `signoff/scu_r13.toml`, views
+in `views-1.3/`, picture `doc/layout-1.3.png`, record `runs/r13-1.3.rst`).
+Ports, pins and pin order are those of 1.2. Its sign-off (`--record`, -j 7,
+85 min, on the layout of commit `96195c5`, final DEF SHA-256
+`d3bcb364...`) ended **SIGNOFF PASS scu-r13: 29 passed**, and every own check passed on that
+layout: scan shift through all 16 chains, four-state reset, clock and
+cell-mix targets, floorplan (and its negative run), the reach of the 138
+islands (worst 18.36 um against 20 um), the SRAM path table and the long
+regression on the 1.3 RTL. The 1.3 bench fails on the 1.2 RTL in six runs
+besides the ID (`doc/verification.rst`, Release 1.3). No release run from a
+fresh clone was made for 1.3. The engineering-change scripts and patches of
+1.1 and 1.2 that this layout does not need (`eco/patch.py`,
+`eco/spares_patch.py`, the layout changes and their make includes), and the
+builds of 1.0, 1.1c and the 1.2 base, stay in the tree outside the build and
+CI; they run at commit `8ed4496`.
+
+| target | specification | 1.2 base (sign-off run 1 of `runs/spares-1.2.rst`) | 1.3 (sign-off of `runs/r13-1.3.rst`, layout of `96195c5`) |
+|---|---|---|---|
+| die, utilization | at most 68,100 um2; 65% at the start | 67,926 um2, 65.0% after scan, 68.0% final | 67,926 um2, 64.9% after scan, 67.9% final |
+| spare cells | reach at most 20 um in M1 to M4 | 138 islands, reach at most 18.4 um | 138 islands, reach at most 18.4 um |
+| registers | \- | 19,244 and 138 spare | 19,196 and 138 spare |
+| setup, `func` (SS / TT / FF) | 941 ps at SS | +38.6 / +213.1 / +279.5 ps | +53.4 / +185.7 / +252.7 ps |
+| setup, `shift` | 10 ns shift clock | +709.7 / +790.3 / +831.9 ps | +695.6 / +782.5 / +827.9 ps |
+| hold, both modes | at SS and FF | +39.2 / +22.9 / +13.4 ps | +39.0 / +24.0 / +13.9 ps |
+| `clk` skew, insertion (worst of SS and FF) | at most 80 ps, 350 ps | 44.8, 287.4 ps | 41.6, 277.0 ps |
+| `hclk` skew, insertion | at most 80 ps, 350 ps | 4.1, 114.1 ps | 4.0, 101.3 ps |
+| static IR, VDD / VSS | 2% per rail | 1.36% / 1.41% | 1.28% / 1.33% |
+| SLVT, hold buffers | at most 35%, under 10% | 4.2%, 5.8% | 3.2%, 5.5% |
+| SRAM paths | \- | setup +313.1 ps (SS), hold +17.3 ps (FF) | setup +340.0 ps, hold +18.7 ps |
+| DRC, LVS | clean | 0, clean | 0, clean (0 shorts, 0 of 94,809 nets open) |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | \- | 100% lines, 99.6% branches; 29 of 30 and 19 of 20 |
+| power | \- | 162.2 mW | 161.9 mW |
 
 **Release 1.2 is commit `8ed4496`, signed off.** Release 1.2 gives the compact derivative a base with 138 islands of spare cells
 (`make spares-build`, settings in `flow/settings/spares`, configuration
@@ -49,8 +95,8 @@ runs went two side by side; memory in use on the machine peaked at 39,135 MiB
 13,620,224 KiB (maximum resident set size)
 (`runs/eco-1.2.rst`, release run). The figures below are from the recorded
 runs, which the release run's `record` checks compared. The commits after
-`8ed4496` change CI's parallel jobs, documents and records, no input of the
-layouts or of sign-off.
+`8ed4496` change no input of the 1.2 layouts or of their sign-off; from
+`03ae076` on, `make signoff` and CI build release 1.3 instead.
 
 ![layout of release 1.2, used spares marked](doc/layout-1.2.png)
 
@@ -144,8 +190,10 @@ the block from synthesis to GDS, the layout picture and the hand-off views,
 and ended with **SIGNOFF PASS** (`scu: 30 passed; not applicable: frozen,
 antenna, levels, faults`, release bars applied, nothing open), every own
 check passing and the long regression passing, in 4,519 s (sign-off run 7 of
-`runs/signoff-closure.rst`). The picture above is of that layout. Later
+`runs/signoff-closure.rst`). Its picture is below. Later
 commits change only documents and records.
+
+![layout of release 1.0](doc/layout.png)
 
 ## Targets and results
 
@@ -198,13 +246,18 @@ Release 1.2, the spare-cell base and its metal-only change, is signed off:
 its release run at commit `8ed4496` gave SIGNOFF PASS for all five
 configurations, and every own check passed on all five layouts. Release
 1.3, the mend of STATUS.APPLIED as a new layout on the 1.2 base's outline
-and islands, is signed off: its sign-off gave @VERDICT@, and every own check
+and islands, is signed off: its sign-off gave SIGNOFF PASS, and every own check
 passed on its layout. The target figures below the release section are
 those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
-* @CI@
+* CI (`make -j3 ci`, release 1.3 alone) passed on a clean clone of
+  `89cae23` with an empty HOME in 370 s, while a sign-off run went on
+  beside it; the clone stood outside the project's usual folder, so
+  sign-off's `lock` check read not applicable there. Three parts side by
+  side need about three cores; on a machine with fewer the time is not
+  known.
 * Release 1.3 was signed off from the build folder of the working tree, not
   in a release run from a fresh clone; `make signoff` was not run whole on
   its commit.
@@ -224,7 +277,10 @@ Open and known weaknesses:
   Q9 (ACTIVE during a core reset) and Q10 (ACTIVE during a flush) are
   stated in the interface document but reached by no run, and Q11's wording
   items are not changed (`doc/design_review.rst`).
-@SURVIVORS@
+* Mutants on the 1.3 sources: survivor 8 (bit 1 of the motion clear count
+  in the core's applied configuration stuck at 0, so a clear count of 3
+  acts as 1) is reached by no run, and survivor 102 is the one read in
+  `runs/mutants-reading.rst` (`runs/r13-1.3.rst`).
 * Release 1.2 base and release 1.3: 138 islands and 1,932 spare cells
   (2.1% of the base's cells) against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
