@@ -6,9 +6,9 @@
 R13_DIR ?= build/r13
 R13_FLOW_DIR = $(R13_DIR)/flow
 R13_RTL_FILES = $(R13_DIR)/rtl/scu_pkg.sv $(filter-out $(R13_DIR)/rtl/scu_pkg.sv,$(patsubst %,$(R13_DIR)/%,$(sort $(wildcard rtl/*.sv))))
-R13_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl-1.2.patch eco/tb-1.2.patch eco/rtl-1.3.patch $(wildcard eco/tb-1.3.patch)
+R13_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl-1.2.patch eco/tb-1.2.patch eco/rtl-1.3.patch $(wildcard eco/tb-1.3.patch) $(wildcard eco/tb-1.3b.patch)
 # cases of the patched case generator that differ from those of tests/cases
-R13_CASES = edge_weights edge_stripes
+R13_CASES = edge_weights edge_stripes $(if $(wildcard eco/tb-1.3b.patch),registers)
 R13_SETTINGS = flow/settings/compact flow/settings/spares
 R13_CONFIG = signoff/scu_r13.toml
 
