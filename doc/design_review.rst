@@ -387,11 +387,12 @@ Release 1.3 changes how STATUS.APPLIED is made, so its section of the plan
 was reviewed on its own from the requirements, that section, the plan's
 sections on frames and configuration and on unit interfaces, and the
 interface document, by reading only. Q1 to Q3 came first, and Q4 to Q11
-from a second reading. Runs are those of the 1.3 bench (``eco/tb-1.3.patch``
-after the 1.2 bench), where every STATUS read is checked: APPLIED must be 0
-while SNAPSHOT_VALID is low or SENDING or CORE_RESET is high, and may be 1
-only for a lane that has taken a ``sof`` since the last commit or reset.
-``scu-r13`` names a check of its sign-off configuration.
+from a second reading. Runs are those of the 1.3 bench
+(``eco/tb-1.3.patch`` and ``eco/tb-1.3b.patch`` after the 1.2 bench), where
+every STATUS read is checked: APPLIED must be 0 while SNAPSHOT_VALID is low
+or SENDING or CORE_RESET is high, and may be 1 only for a lane that has
+taken a ``sof`` since the last commit or reset. ``scu-r13`` names a check of
+its sign-off configuration.
 
 .. list-table::
    :header-rows: 1

@@ -634,8 +634,8 @@ core link. Release 1.3 is therefore a new layout:
    folder ``build/r13`` (``make r13-build``). The islands stay for later
    metal-only changes on 1.3, so the final DEF's SHA-256 is recorded at the
    release (``flow/release_defs-1.3.sha256``).
-#. The testbench change is ``eco/tb-1.3.patch``, applied after
-   ``eco/tb-1.2.patch``.
+#. The testbench changes are ``eco/tb-1.3.patch`` and
+   ``eco/tb-1.3b.patch``, applied after ``eco/tb-1.2.patch``.
 
 Release 1.3 has one sign-off configuration, ``scu-r13``
 (``signoff/scu_r13.toml``), with the limits of the block and of the

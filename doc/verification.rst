@@ -509,9 +509,9 @@ Release 1.3
 Release 1.3 sets STATUS.APPLIED only for a lane that has taken a ``sof``
 since the configuration last sent arrived, and reads ID as 0x04200103
 (interface document, Registers and Configuration and commit). Its bench is
-that of release 1.2 with ``eco/tb-1.3.patch`` applied after
-``eco/tb-1.2.patch`` to the copies in ``build/r13/`` (``make r13-sources``),
-which also applies ``eco/rtl-1.3.patch`` to the RTL there. Every run of
+that of release 1.2 with ``eco/tb-1.3.patch`` and ``eco/tb-1.3b.patch``
+applied after ``eco/tb-1.2.patch`` to the copies in ``build/r13/`` (``make
+r13-sources``), which also applies ``eco/rtl-1.3.patch`` to the RTL there. Every run of
 release 1.2 stays, with the same plusargs, and expects ID 0x04200103. The
 checks below are added to existing runs, since the bench has its twelve.
 
@@ -545,6 +545,13 @@ checks below are added to existing runs, since the bench has its twelve.
    * - ``fabric_reset``: before any ``sof``
      - after its frames STATUS reads 0x4FF once settled; then 0x400 after a
        fabric reset alone, and 0x400 after both resets
+   * - ``registers``: moving flags held through a still frame
+     - after frame 0 on every lane, lane 0 alone runs three more 36-row
+       frames under one drawn configuration (clear count 2, set count 0,
+       motion penalty 124): sub-cells set moving in the first are still in
+       the second, and by the model a clear count acting as 1 would change
+       20 of the third frame's 36 labels; the generator draws until that
+       count is 12 or more (``eco/tb-1.3b.patch``)
    * - changed expectation
      - ID 0x04200103 in every run
 
@@ -555,7 +562,15 @@ checks below are added to existing runs, since the bench has its twelve.
    * - run
      - result
    * - ``signoff run signoff/scu_r13.toml --only lock,design,bench``
-     - PASS, 16 of 16 bench items
+     - PASS, 16 of 16 bench items (the runs took 48 s in all on a loaded
+       machine; registers 1.3 s against 0.6 s before its three frames)
+   * - the same with ``mutants``
+     - PASS; the mutant with bit 1 of the applied motion clear count stuck
+       at 0, which survived sign-off run 1 of release 1.3, is caught by
+       registers; survivor 102 stays, as read in ``runs/mutants-reading.rst``
+   * - the bench on a copy of the 1.3 RTL with that bit held at 0
+     - FAIL, registers only, with ``lane 0 label 125: expected frame 3 row
+       16 seam 20 ... seen seam 19``
    * - the 1.3 bench on the 1.2 RTL
      - FAIL, every run with ``ID reads 0x04200102, expected 0x04200103``
    * - the 1.3 bench on the 1.2 RTL with only the expected ID changed back
