@@ -42,7 +42,7 @@ ci-signoff: r13-sources
 ci-flow: r13-place
 
 ci-equivalence: ci-flow
-	$(MAKE) equivalence EQ_NETLIST=$(R13_FLOW_DIR)/place.v EQ_JOB=scan EQ_DIR=build/eqcheck/r13-scan \
+	$(MAKE) equivalence EQ_NETLIST=$(R13_FLOW_DIR)/place.v EQ_JOB=scan \
 	  SYNTH_DIR=$(R13_DIR)/synth RTL_FILES="$(R13_RTL_FILES)"
 
 ci-early: ci-flow
