@@ -138,3 +138,31 @@ so a clear count of 3 acts as 1 and 2 as 0: no run lets a moving flag live
 through a still frame with a clear count that has that bit set. The draws
 of 1.0 to 1.2 did not contain this mutant; the 1.3 change to the
 configuration word and the core link moved the draw.
+
+A better test for survivor 8
+----------------------------
+
+The registers run now goes on after its frame 0 with three 36-row frames on
+lane 0 under one drawn configuration (clear count 2, set count 0, motion
+penalty 124, label hysteresis 1): sub-cells 5, 6, 7 and 15 are set moving
+in the first and are still in the second, so with a clear count of 2 they
+stay moving into the third, and by the model a clear count acting as 1
+changes 20 of its 36 labels (``eco/tb-1.3b.patch``, commit fb2fcc5). On a
+copy of the 1.3 RTL with bit 1 of the applied clear count held at 0 the
+bench fails in registers alone::
+
+  fail run/test=registers,seed=9,cases=cases: BENCH FAIL lane 0 label 125: expected frame 3 row 16 seam 20 sof 0 eof 0, seen seam 19 sof 0 eof 0
+
+and a mutant check on the real sources marks that mutant caught by
+registers, leaving survivor 102 alone. The registers run went from 0.6 s to
+1.3 s of wall time.
+
+Rebuild and CI
+--------------
+
+A rebuild of the layout from a fresh clone of 6bf352d (``make r13-build``,
+249 s) gave the same final DEF (``d3bcb364...``), the same six views and
+the same picture. CI (``make -j3 ci``) passed on clean clones with an empty
+HOME: of 89cae23 in 370 s beside sign-off run 1, and of fb2fcc5 in 528 s
+beside the release run (mutants: survivor 102 only). Both clones stood
+outside the project's usual folder, so ``lock`` read not applicable there.

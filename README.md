@@ -21,9 +21,9 @@ after either reset (in 1.2 it also read 1 for a lane 16 commits behind, and
 for lanes with no `sof` after a reset), and ID reads 0x04200103. Each lane
 keeps one applied flag, which the held copy and the snapshot carry to the
 register file in place of the 4-bit commit numbers (`doc/plan.rst`, Release
-1.3). The RTL and bench changes are `eco/rtl-1.3.patch` and
-`eco/tb-1.3.patch`, applied after the 1.1 and 1.2 patches (`make
-r13-sources`). Since the mend removes flip-flops and adds others in every
+1.3). The RTL and bench changes are `eco/rtl-1.3.patch`,
+`eco/tb-1.3.patch` and `eco/tb-1.3b.patch`, applied after the 1.1 and 1.2
+patches (`make r13-sources`). Since the mend removes flip-flops and adds others in every
 lane, it is a new layout, not a spare-cell change: the patched RTL is
 synthesized with the 1.0 settings and taken from floorplan to GDS with the
 settings, outline, floorplan, power grid and spare islands of the 1.2 base
@@ -253,11 +253,12 @@ those of release 1.0, sign-off run 7 at `70ef1bd`.
 Open and known weaknesses:
 
 * CI (`make -j3 ci`, release 1.3 alone) passed on a clean clone of
-  `89cae23` with an empty HOME in 370 s, while a sign-off run went on
-  beside it; the clone stood outside the project's usual folder, so
-  sign-off's `lock` check read not applicable there. Three parts side by
-  side need about three cores; on a machine with fewer the time is not
-  known.
+  `fb2fcc5` with an empty HOME in 528 s, while the release run went on
+  beside it (and on `89cae23` in 370 s beside a sign-off run); the clones
+  stood outside the project's usual folder, so sign-off's `lock` check read
+  not applicable there. Its time with nothing beside it was not measured.
+  Three parts side by side need about three cores; on a machine with fewer
+  the time is not known.
 * Release 1.3 was signed off from the build folder of the working tree, not
   in a release run from a fresh clone; `make signoff` was not run whole on
   its commit.
@@ -277,10 +278,10 @@ Open and known weaknesses:
   Q9 (ACTIVE during a core reset) and Q10 (ACTIVE during a flush) are
   stated in the interface document but reached by no run, and Q11's wording
   items are not changed (`doc/design_review.rst`).
-* Mutants on the 1.3 sources: survivor 8 (bit 1 of the motion clear count
-  in the core's applied configuration stuck at 0, so a clear count of 3
-  acts as 1) is reached by no run, and survivor 102 is the one read in
-  `runs/mutants-reading.rst` (`runs/r13-1.3.rst`).
+* Mutants on the 1.3 sources: survivor 102 is the one read in
+  `runs/mutants-reading.rst`. Bit 1 of the motion clear count in the core's
+  applied configuration stuck at 0, which survived sign-off run 1 of 1.3,
+  is caught by the registers run since `fb2fcc5` (`runs/r13-1.3.rst`).
 * Release 1.2 base and release 1.3: 138 islands and 1,932 spare cells
   (2.1% of the base's cells) against the plan's estimate of 80 to 100 islands and 1.2 to 1.5%. The
   channel lines take 64 islands and the fill step 22 more
@@ -324,8 +325,8 @@ Open and known weaknesses:
   estimate.
 * The testbench runs at 32 positions only; 48 and 64 are checked only by the
   reference model's own tests.
-* One mutant of all modules and two of the control logic survive
-  (`runs/mutants-reading.rst`): an edge weight digit of 64 or more, which no
+* In the draws of releases 1.0 and 1.1, one mutant of all modules and two
+  of the control logic survive (`runs/mutants-reading.rst`): an edge weight digit of 64 or more, which no
   run within the bench's time reaches, one that is equivalent in effect, and
   the timing of a status snapshot that the ports cannot observe.
 * Every timing figure through an SRAM rests on the SRAMs' typical-only views
