@@ -166,3 +166,33 @@ the same picture. CI (``make -j3 ci``) passed on clean clones with an empty
 HOME: of 89cae23 in 370 s beside sign-off run 1, and of fb2fcc5 in 528 s
 beside the release run (mutants: survivor 102 only). Both clones stood
 outside the project's usual folder, so ``lock`` read not applicable there.
+
+Release run
+-----------
+
+From a fresh clone of fb2fcc5 beside the project, with an empty build
+folder and HOME, ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--release``
+ran for 1 h 57 min 29 s (exit 0). It rebuilt the layout (run r13-3) and
+found its final DEF equal to the release build, and the comparison's
+negative run failed as it must::
+
+  build/r13/flow/final.def: OK
+  check-release-defs: pass, every final DEF equals its release build
+  check-release-defs fails on a DEF with its die area changed, as it must
+  PASS  mutants      2 of 2 items passed
+        note: survivor 102 (control): scu_background.sv:615: u_lane0.u_background.step_active[14] inverted ...
+  PASS  gatesim      24 of 24 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS scu-r13: 30 passed; not applicable: frozen, antenna, levels, faults
+  check-scan: PASS 16 chains, 19334 cells, 1366 shift cycles
+  check-targets: PASS worst of both corners: clk skew 41.6 ps, clk insertion delay 277.0 ps, hclk skew 4.0 ps, hclk insertion delay 101.3 ps, SLVT share 3.2 %, hold buffer area 5.5 %
+  spares-reach: pass
+  long: PASS
+  make signoff: PASS
+
+Mutants: 30 of 30 over all modules (2 equivalent) and 19 of 20 in control
+logic. The bench's runs took 43 s in all. The SRAM path table (sram-15)
+equalled sram-14. ``git status`` in the clone was clean afterwards. Memory
+in use on the machine peaked at 19,114 MiB (``free -m`` every 20 s, a CI
+trial beside it for its first ten minutes), and the largest process at
+10,248,508 KiB.

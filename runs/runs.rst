@@ -67,11 +67,13 @@ sram-13     8ed4496     32         eco        +313.1   +98.7 / +17.3        0   
 r13-1       30e4ae1     32         routed     +28.7    +38.6 / +13.9        0         0      44,615       r13-1.3.rst
 r13-2       96195c5     32         routed     +47.1    +39.3 / +14.0        0         0      44,579       r13-1.3.rst
 sram-14     96195c5     32         routed     +340.0   +100.6 / +18.7       0         \-     \-           r13-1.3.rst
+r13-3       fb2fcc5     32         routed     +47.1    +39.3 / +14.0        0         0      44,579       r13-1.3.rst
+sram-15     fb2fcc5     32         routed     +340.0   +100.6 / +18.7       0         \-     \-           r13-1.3.rst
 ==========  ==========  =========  =========  =======  ===================  ========  =====  ===========  ==============================
 
 Global routing ended with no overflow in every run but fp-b, fp-c and
 spares-2 (2 tracks on M6, cleared by detailed routing, as its record says)
-and r13-1 and r13-2 (4 tracks on M6, cleared the same way).
+and r13-1 to r13-3 (4 tracks on M6, cleared the same way).
 Placed worst setup slack at the slow corner was +11.6 ps (flow-1), +72.9 ps (flow-2) and +54.8 ps
 (flow-3), against the plan's bound of -47 ps.
 
@@ -137,7 +139,10 @@ Runs r13-1 and r13-2 are the layouts of release 1.3 on the outline and
 islands of the 1.2 base (``make r13-build``): r13-1 with the first form of
 the lane's applied flag, r13-2 with the flag cleared whenever the lane does
 not run, the layout signed off; sram-14 is its SRAM path table on sign-off's
-extraction.
+extraction. Runs r13-3 and sram-15 are the release run of 1.3, from a fresh
+clone of fb2fcc5 with an empty build folder and HOME (``make signoff
+SIGNOFF_ARGS=--release``): r13-3 rebuilt the r13-2 DEF (SHA-256
+d3bcb364...), and sram-15 gave the figures of sram-14.
 
 Records:
 

@@ -14,7 +14,7 @@ block is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros.
 
 ## Release
 
-**Release 1.3 is commit `5329e2d`, signed off.** It mends STATUS.APPLIED: bit
+**Release 1.3 is commit `fb2fcc5`, signed off.** It mends STATUS.APPLIED: bit
 *k* now reads 1 only for a lane that has taken a `sof` since the
 configuration last sent arrived in the core, after any number of commits and
 after either reset (in 1.2 it also read 1 for a lane 16 commits behind, and
@@ -29,21 +29,26 @@ synthesized with the 1.0 settings and taken from floorplan to GDS with the
 settings, outline, floorplan, power grid and spare islands of the 1.2 base
 (`make r13-build`, `flow/r13.mk`, configuration `signoff/scu_r13.toml`, views
 in `views-1.3/`, picture `doc/layout-1.3.png`, record `runs/r13-1.3.rst`).
-Ports, pins and pin order are those of 1.2. Its sign-off (`--record`, -j 7,
-85 min, on the layout of commit `96195c5`, final DEF SHA-256
-`d3bcb364...`) ended **SIGNOFF PASS scu-r13: 29 passed**, and every own check passed on that
-layout: scan shift through all 16 chains, four-state reset, clock and
-cell-mix targets, floorplan (and its negative run), the reach of the 138
-islands (worst 18.36 um against 20 um), the SRAM path table and the long
-regression on the 1.3 RTL. The 1.3 bench fails on the 1.2 RTL in six runs
-besides the ID (`doc/verification.rst`, Release 1.3). No release run from a
-fresh clone was made for 1.3. The engineering-change scripts and patches of
+Ports, pins and pin order are those of 1.2. From a fresh clone of
+`fb2fcc5` with an empty build folder and HOME, `make signoff
+SIGNOFF_ARGS=--release` ran for 1 h 57 min 29 s and ended with `make
+signoff: PASS`: it rebuilt the layout with its final DEF equal to the
+release build (SHA-256 `d3bcb364...`, the layout of commit `96195c5`), saw
+that comparison fail on a changed copy, gave **SIGNOFF PASS scu-r13: 30
+passed** with the release bars (its figures equal to the recorded rows of
+sign-off run 1, 17 of 17), and passed every own check on that layout: scan
+shift through all 16 chains, four-state reset, clock and cell-mix targets,
+floorplan (and its negative run), the reach of the 138 islands (worst
+18.36 um against 20 um), the SRAM path table and the long regression on the
+1.3 RTL. Memory in use on the machine peaked at 19,114 MiB (`free -m` every
+20 s) and the largest process at 10,248,508 KiB. The 1.3 bench fails on the
+1.2 RTL in six runs besides the ID (`doc/verification.rst`, Release 1.3). The engineering-change scripts and patches of
 1.1 and 1.2 that this layout does not need (`eco/patch.py`,
 `eco/spares_patch.py`, the layout changes and their make includes), and the
 builds of 1.0, 1.1c and the 1.2 base, stay in the tree outside the build and
 CI; they run at commit `8ed4496`.
 
-| target | specification | 1.2 base (sign-off run 1 of `runs/spares-1.2.rst`) | 1.3 (sign-off of `runs/r13-1.3.rst`, layout of `96195c5`) |
+| target | specification | 1.2 base (sign-off run 1 of `runs/spares-1.2.rst`) | 1.3 (release run of `fb2fcc5`, layout of `96195c5`) |
 |---|---|---|---|
 | die, utilization | at most 68,100 um2; 65% at the start | 67,926 um2, 65.0% after scan, 68.0% final | 67,926 um2, 64.9% after scan, 67.9% final |
 | spare cells | reach at most 20 um in M1 to M4 | 138 islands, reach at most 18.4 um | 138 islands, reach at most 18.4 um |
@@ -57,7 +62,7 @@ CI; they run at commit `8ed4496`.
 | SLVT, hold buffers | at most 35%, under 10% | 4.2%, 5.8% | 3.2%, 5.5% |
 | SRAM paths | \- | setup +313.1 ps (SS), hold +17.3 ps (FF) | setup +340.0 ps, hold +18.7 ps |
 | DRC, LVS | clean | 0, clean | 0, clean (0 shorts, 0 of 94,809 nets open) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | \- | 100% lines, 99.6% branches; 29 of 30 and 19 of 20 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | \- | 100% lines, 99.6% branches; 30 of 30 (2 equivalent) and 19 of 20 |
 | power | \- | 162.2 mW | 161.9 mW |
 
 **Release 1.2 is commit `8ed4496`, signed off.** Release 1.2 gives the compact derivative a base with 138 islands of spare cells
@@ -246,22 +251,20 @@ Release 1.2, the spare-cell base and its metal-only change, is signed off:
 its release run at commit `8ed4496` gave SIGNOFF PASS for all five
 configurations, and every own check passed on all five layouts. Release
 1.3, the mend of STATUS.APPLIED as a new layout on the 1.2 base's outline
-and islands, is signed off: its sign-off gave SIGNOFF PASS, and every own check
-passed on its layout. The target figures below the release section are
+and islands, is signed off: its release run at commit `fb2fcc5` gave
+SIGNOFF PASS, and every own check passed on its layout. The target figures below the release section are
 those of release 1.0, sign-off run 7 at `70ef1bd`.
 
 Open and known weaknesses:
 
 * CI (`make -j3 ci`, release 1.3 alone) passed on a clean clone of
   `fb2fcc5` with an empty HOME in 528 s, while the release run went on
-  beside it (and on `89cae23` in 370 s beside a sign-off run); the clones
+  beside it; the commits after `fb2fcc5` change only documents, records
+  and the equivalence job's folder (and on `89cae23` in 370 s beside a sign-off run); the clones
   stood outside the project's usual folder, so sign-off's `lock` check read
   not applicable there. Its time with nothing beside it was not measured.
   Three parts side by side need about three cores; on a machine with fewer
   the time is not known.
-* Release 1.3 was signed off from the build folder of the working tree, not
-  in a release run from a fresh clone; `make signoff` was not run whole on
-  its commit.
 * Release 1.3: global routing ended with 4 tracks of overflow on M6 in the
   south-west (all on edges with free tracks), which detailed routing
   cleared (0 violations) (`runs/r13-1.3.rst`).
